@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# chase_dec.limits.toml
+# Sign-off limits of the Chase decoder partition
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 52000                      # twice the planned 26,000
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# sdfec.limits.toml
+# Sign-off limits of the decoder top level
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 28000                      # twice the planned 14,000 of the top's own logic
+
+[limits]
+ir_drop_pct = 2.0                  # the top's share of 3% per rail
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_pm"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "pm_*"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_codewords_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 24
