@@ -230,7 +230,7 @@ the second rising edge of ``clk_core`` after its rise. The following happens.
   edge on, and the dropped readout never shows ``pm_last``.
 * ``pm_ready`` rises again only after both sides have left reset and the
   dropped transfer has been closed on both sides, at most 12 ``clk_pm``
-  cycles after the core reset ends.
+  cycles after ``rst_core_n`` rises.
 
 5.2 Reset of clk_pm alone
 -------------------------
@@ -246,9 +246,18 @@ rise. The following happens.
 * The core side sees the request withdrawn without a completion. It keeps the
   snapshot unread and the counters running, so the next readout returns the
   same snapshot. No count is lost.
+* ``pm_ready`` rises again at most 12 ``clk_pm`` cycles after ``rst_pm_n``
+  rises.
 * Decoding is not affected.
 
-5.3 Both resets
+5.3 Release timing
+------------------
+
+The edge counts in 5.1 and 5.2 hold when the reset rises clear of the clock
+edge, by at least the synchronizer's setup and hold times. A release that
+lands within that window can take one clock cycle more.
+
+5.4 Both resets
 ---------------
 
 Both resets together act as the two cases above. The counters, the snapshot
@@ -258,8 +267,9 @@ state and the mode return to their reset values.
 ==================
 
 The partition ``chase_dec`` decodes one codeword at a time and is placed eight
-times. Inputs enter on its west edge and outputs leave on its east edge. Its
-clock pin is at the middle of the south edge. Every input is registered at the
+times. The ``cw_`` inputs enter on its west edge and the ``dec_`` outputs leave
+on its east edge. The clock pin is at the middle of the south edge, and the
+reset and scan pins are on the south edge beside it. Every input is registered at the
 pin, and every output is driven from a register. The following table lists
 the ports.
 

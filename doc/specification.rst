@@ -16,7 +16,7 @@ payload against 512 Gb/s of capacity. One instance takes four codewords of
 extended BCH(128,113) per 1.0 GHz cycle as 4-bit LLRs and returns 512
 corrected hard bits and four failure flags per cycle at a constant latency of
 20 cycles. The ports, packets, counters and resets are given in the interface
-document (doc/interface.rst). The kit is ASAP7.
+document, *Greiz-SDFEC inner decoder: interfaces*. The kit is ASAP7.
 
 2. Code
 =======
@@ -91,9 +91,9 @@ The set B does not depend on which root of y^2 + y + c is used.
 3.5 Extended-code completion
 ----------------------------
 
-Let |T| and |B| be the sizes of the test flips and the correction set. When
-P + |T| + |B| is odd, position 127 joins B if |B| <= 1, and the pattern fails
-if |B| = 2. A pattern that has not failed is valid. Its flip set F is the
+Let \|T\| and \|B\| be the sizes of the test flips and the correction set. When
+P + \|T\| + \|B\| is odd, position 127 joins B if \|B\| <= 1, and the pattern fails
+if \|B\| = 2. A pattern that has not failed is valid. Its flip set F is the
 symmetric difference of T and B, so a position flipped twice is not flipped.
 Its metric is the sum of the magnitudes of the positions in F, at most 42.
 
@@ -102,7 +102,7 @@ Its metric is the sum of the magnitudes of the positions in F, at most 42.
 
 The valid pattern with the smallest metric wins. Ties go to the lower pattern
 number j. The result is r with the positions of F inverted, the failure flag
-is 0 and the flip count is |F|. When no pattern is valid, the result is r, the
+is 0 and the flip count is \|F\|. When no pattern is valid, the result is r, the
 failure flag is 1 and the flip count is 0.
 
 3.7 Modes
@@ -138,8 +138,14 @@ partition  locator units (U)        closed-form solve and completion, two patter
 partition  LLR buffer               four 64x64 two-port SRAMs as a delay line
 partition  lookups (2U per cycle)   magnitude at each correction position
 partition  metric and select        metric, minimum of 2U
-partition  correction               flip mask and dec_ register
+partition  correction               flip mask and ``dec_`` register
 =========  =======================  =====================================================
+
+The syndrome units and the GF(2^7) multipliers follow the bit-parallel
+structures of *Αρχιτεκτονικές διόρθωσης λαθών βασισμένες σε κώδικες BCH*
+(error correction architectures based on BCH codes, University of Patras,
+2012), sections 2.9 and 4.3. Its iterative locator and serial root search do
+not fit this rate and are replaced by the closed-form solve of section 3.4.
 
 5. Pipeline
 ===========
@@ -150,8 +156,8 @@ partition  correction               flip mask and dec_ register
 Latency counts from the cycle in which a codeword cycle is at ``in_llr`` to
 the cycle in which its result is at ``out_data``. The following table gives
 the stages. A stage holds about 17 LVT gate levels at the slow corner: 1000 ps
-less clock-to-output (about 50 ps), setup (about 25 ps) and the 30 ps
-uncertainty, with 5% derate, leaves about 850 ps.
+less clock-to-output (about 78 ps for a scan flip-flop at SS), setup (about
+25 ps) and the 30 ps uncertainty, with 5% derate, leaves about 825 ps.
 
 ===  ========================================================  =========  ==========
 #    Stage                                                     Cycles     Level
@@ -164,7 +170,7 @@ uncertainty, with 5% derate, leaves about 850 ps.
 6    locator (first U patterns), second U patterns +1          4 + 1      partition
 7    magnitude lookups, metric and parity                      2          partition
 8    minimum of U per cycle, then of two                       2          partition
-9    flip mask, correction, dec_ register                      1          partition
+9    flip mask, correction, ``dec_`` register                  1          partition
 10   merge and output register at the east edge                1          top
 ===  ========================================================  =========  ==========
 
@@ -190,3 +196,638 @@ U is a parameter of the model, the RTL and the testbench, from 4 to 8, with
 2U patterns, L LRPs and 2U lookups a cycle. Throughput does not depend on U.
 The value is chosen from the cell counts of the first synthesis so that eight
 partitions and the top come nearest to 222,000 placed cells.
+
+6. Memories
+===========
+
+6.1 Macro
+---------
+
+The LLR delay line of each partition is built from four ``fakeregfile_64x64``
+macros of the kit. Each stands behind the wrapper ``ram_2p_64x64``, which
+carries the project's own behavioural model of the macro. The following table
+gives the figures of the macro, read from the kit's LEF and Liberty.
+
+====================  ============================================================
+Item                  Value
+====================  ============================================================
+organization          64 words of 64 bits, one write port and one read port
+size                  8.36 by 28.0 um
+signal pins           208, all on M4 along one 28 um edge
+obstruction           M1 to M4, so M5 and M6 pass over the macro
+connections           144 to the logic, and 64 write-mask pins tied in the wrapper
+timed inputs          78 (64 write data, 12 address, 2 enables)
+clock to output       218 ps
+setup and hold        50 ps each, at every corner
+timing view           typical only (0.70 V, 25 C)
+power                 2 mW, the specification's figure for power and IR drop
+====================  ============================================================
+
+The write mask is tied so that every bit of a word is written.
+
+6.2 Organization and addressing
+-------------------------------
+
+The four macros stand side by side in the word, so that one address holds one
+half-word of 256 bits. Macro m holds bits 64m+63 to 64m of the half-word,
+which are positions 16m to 16m+15 of it. Both ports are addressed from one
+free-running 6-bit cycle counter. A half-word is written at the counter's
+value and read D cycles later at the counter's value less D, modulo 64.
+
+Because the counter runs whatever the traffic, a read returns exactly the
+half-word written D cycles before, and the latency stays constant. Since D is
+between 1 and 63, the read address never equals the write address. A read is
+enabled only for a half-word that was written, so no unwritten word reaches a
+result.
+
+The two half-words of a codeword are read on consecutive cycles. The first
+goes to a 256-bit staging register, and the second loads the 512-bit lookup
+register together with it. The lookup register then holds one codeword for
+the two lookup cycles of its patterns while the next codeword is read. The
+correction stage keeps its own copy of the 128 hard bits.
+
+D is about 7 by estimate from the cycle table (section 5.1). Its value is set
+at the first synthesis.
+
+6.3 Timing
+----------
+
+The macro has a typical view only. Its arcs are derated by 10%, early and
+late, at every corner, against 5% for the standard cells. At SS its clock to
+output is therefore taken as 240 ps. The read path from the macro to the
+staging and lookup registers has about 650 ps left after that, setup and
+uncertainty, so it is not expected to bind. Every slack through a macro rests
+on the typical view and is an estimate, and the run records mark it so.
+
+6.4 Hold buffers
+----------------
+
+The macro requires 50 ps of hold on every timed input at every corner. At FF
+the path from a register next to the macro to its pin is much shorter than
+that, so each timed input needs three to five hold buffers. With 78 timed
+inputs on each of four macros this comes to about 1,200 cells a partition
+(estimate), placed in the SRAM column (section 7.4) and counted in section
+7.1. Hold is repaired at
+SS and FF together, so that the buffers do not cost setup at SS.
+
+The macros' clock pins are served by the register tree of the column, not by
+a tree of their own, to avoid skew between macros and registers that would
+widen the hold repair (section 7.5).
+
+7. Floorplan and clocking
+=========================
+
+7.1 Partition size
+------------------
+
+The partition's size follows from its units. The following table gives the
+estimated cells of each unit at U = 8 and the part of them that scales with U.
+
+=======================  ==============  ================
+Unit                     Cells at U = 8  Per unit of U
+=======================  ==============  ================
+input and control                   500
+syndromes                         1,000
+LRP search                        5,000
+pattern syndromes                 1,200
+locator units                    10,400             1,300
+LLR buffer                          900
+SRAM hold buffers                 1,200
+lookups                           6,000               750
+metric and select                 1,600               200
+correction                        1,300
+total                            29,100             2,250
+=======================  ==============  ================
+
+At U = 7 a partition is 29,100 - 2,250 = 26,850 cells, and eight partitions
+with the top's 14,000 make 228,800 cells. U = 7 is the value nearest the
+222,000 placed cells that the design is sized for (all figures are
+estimates). The measured cell
+counts and the chosen U are set at the first synthesis.
+
+About 38,000 scan flip-flops are expected in the design. The top holds about
+5,700 of them in its strips (2,051 input, 1,024 hold, 2,088 deal and 518
+output registers) and some 300 in its counters and readout, which leaves about
+4,000 in each partition. The following table estimates the area of a
+partition at U = 7, with 0.10 um2 as the mean of the other cells, a mix of
+XOR2 (0.13 um2), NAND2 (0.06 um2), inverters (0.04 um2) and AOI cells.
+
+====================  ======  ==========  =========
+Item                  Count   um2 each    um2
+====================  ======  ==========  =========
+flip-flops (SDFHx1)    4,000      0.3645      1,458
+other cells           22,850        0.10      2,285
+SRAM macros                4      234.08        936
+total                                         4,679
+====================  ======  ==========  =========
+
+At the starting utilization of 48% the partition needs 4,679 / 0.48 =
+9,750 um2 (estimate).
+
+7.2 Die outline
+---------------
+
+The top is four rows of two partitions. Row r holds ``u_dec``\ r in the west
+column and ``u_dec``\ r+4 in the east column, so each row serves one lane, and
+row 0 is at the south. A west strip holds each lane's input, hold and deal
+registers next to its input pins. An east strip holds its merge and output
+register next to its output pins. The following table gives the strips,
+channels and margins.
+
+==========================  =======  ===========================================================
+Item                        Width    Basis
+==========================  =======  ===========================================================
+channels, 3 horizontal      12 um    the specification's maximum, holding the crossing of 7.3
+channel, vertical           12 um    the turns of the crossing and the clock trunk
+west strip                  15 um    5,160 registers of 0.3645 um2 fill 44% of 15 by 284 um
+east strip                  8 um     518 registers and the 512-bit merge, about 260 um2
+north and south margins     16 um    the outer rows' crossing room, and in the south the
+                                     configuration, counters, readout and synchronizers
+==========================  =======  ===========================================================
+
+The west strip keeps the rest of its area for the deal multiplexers and
+repeaters. The east strip needs little area, and its width is set by one
+column of registers with their drivers beside the pins.
+
+With partitions of width w and height h, channels c, strips s_w and s_e and
+margins m, the die is::
+
+    H = 4h + 3c + 2m      = 4h + 68 um
+    W = 2w + c + s_w + s_e = 2w + 35 um
+
+The outline is exactly 1.4 wide to 1 tall, so W = 1.4 H gives
+w = 2.8 h + 30.1 um. With w h = 9,750 um2 this solves to h = 53.9 um, which
+is rounded to 54 um, 200 placement rows of 0.27 um. Then H = 284 um,
+W = 397.6 um and w = 181.3 um, or 9,790 um2 a partition at 47.8% utilization.
+The die is 0.113 mm2. In round figures the partitions are 180 by 54 um and the
+die about 397 by 284 um, where 180 um partitions alone would give 395 um, or
+1.39 to 1.
+
+The outline is fixed at RTL freeze from the synthesized areas, at exactly 1.4
+to 1. Until then all sizes in this section are estimates.
+
+7.3 Pins and crossing
+---------------------
+
+The following table gives the pins of each level by edge.
+
+=========  =====  ======================================================================  =====
+Level      Edge   Ports                                                                   Pins
+=========  =====  ======================================================================  =====
+top        west   ``in_llr``, ``in_valid``, ``in_start``, ``in_marker``                   2,051
+top        east   ``out_data``, ``out_fail``, ``out_valid``, ``out_start``                  518
+top        south  clocks, resets, ``pm_`` (20), ``scan_`` (19)                               43
+partition  west   ``cw_`` (261)                                                             261
+partition  east   ``dec_`` (134)                                                            134
+partition  south  ``clk_core``, ``rst_core_n``, ``scan_`` (9)                                11
+=========  =====  ======================================================================  =====
+
+Lane k's 512 ``in_llr`` pins stand in front of row k and its half channels,
+66 um of edge. M4 gives 1,375 tracks there and M6 1,031, so the pins take 37%
+of M4 alone, or about a fifth of both. The output pins of lane k stand in the
+same way on the east edge. In a partition the clock pin is at the middle of
+the south edge, with the reset and scan pins beside it.
+
+The partitions are placed R0, with ``cw_`` on the west edge and ``dec_`` on
+the east edge. The 261 ``cw_`` inputs of ``u_dec``\ r+4 therefore run from
+the west strip past ``u_dec``\ r, and the 134 outputs of ``u_dec``\ r run past
+``u_dec``\ r+4 to the east strip. Both sets turn in the vertical channel. The
+top routes over the partitions only on M7, which is vertical, so every
+horizontal run is in a channel or a margin. Each inner row has half of the
+channel above it and half of the one below, 12 um in all, and the outer rows
+have more. The following table gives the horizontal tracks in 12 um.
+
+=====  ================================================  ======
+Layer  Pitch                                             Tracks
+=====  ================================================  ======
+M2     6 usable tracks in each 0.27 um row                  266
+M4     0.048 um                                             250
+M6     0.064 um, less about 15% under the power straps      159
+total                                                       676
+=====  ================================================  ======
+
+With both sets in the same 12 um, the row uses 261 + 134 = 395 of 676
+tracks, or 58%. Along the west column only the 261 inputs run (39%), and
+along the east column only the 134 outputs (20%). The reset and scan wires
+enter the partitions from the channel below them, where the clock branch runs
+too. In the vertical channel M3, M5 and M7 give 770 tracks in 12 um for the
+turns and the clock trunk. All of these figures are estimates until the first
+global route.
+
+7.4 Partition floorplan
+-----------------------
+
+Inside a partition the data flows west to east. The units are placed in this
+order:
+
+* the ``cw_`` pin registers, syndromes and LRP search at the west edge,
+* the pattern syndromes and the U locator units, as stacked strips,
+* the lookup register with its lookups, in eight position groups placed beside
+  their part of the register, a 16-to-1 stage there and an 8-to-1 stage after
+  it,
+* the metric and select,
+* the correction and ``dec_`` registers at the east edge.
+
+The four macros stand along the north edge in two facing pairs. The west macro
+of a pair is placed MY and the east one R0, so that both pin edges face a
+12 um column between them. A pair brings 2 x 144 = 288 connections into its
+column, and they run down to the logic from pins up to 26 um above it. The
+column's vertical tracks are M3 at 0.036 um and M5 at 0.048 um, 48.6 a um, so
+the 288 wires fill 5.9 um. At 12 um they take about half the tracks, which
+leaves the rest for the column's write, staging and read registers, their
+hold buffers and the M5 straps. The partition's clock pin is at the middle of
+its south edge.
+
+7.5 Clock tree
+--------------
+
+The ``clk_core`` pin is at the south end of the vertical channel, near the
+middle of the south edge. A trunk runs up the vertical channel. At the
+channel below each row, or the south margin for row 0, a branch runs west and
+east to the clock pins of the row's two partitions. Each pin is 96.7 um from
+the trunk (6 um of channel and half of 181.3 um), so the two are equal. The
+branch continues to the strips, where a short spine serves the lane's
+registers.
+
+Sign-off holds every register on a port path within 5% of the period or 30
+ps of the mean clock arrival over all registers of the level, at every corner.
+At the top the mean is set by the west strip, which holds 5,160 of the level's
+about 6,000 registers, so the east strip's output registers are balanced
+against that mean and not against their own. The tree targets 30 ps, which
+meets the rule in either reading and leaves room for drift between corners.
+The same holds inside a partition, between its edge registers and its centre.
+The following table gives the tree's targets.
+
+==============================================  ==================================================
+Item                                            Target
+==============================================  ==================================================
+port registers against the level's mean         within 30 ps, at SS, TT and FF, at both levels
+partition clock pins                            early by the partition's insertion delay, read
+                                                from its timing views
+SRAM clock pins                                 on the register tree of the SRAM column
+gated branches                                  balanced with the free ones to the same target
+trunk and branches                              double width and double spacing
+==============================================  ==================================================
+
+The partition's registers and the top's registers thus see the clock at the
+same time. Flat timing across both levels checks it (section 12).
+
+``clk_pm`` drives a small domain, the readout and its synchronizers, in the
+south margin next to its pins, with a tree of its own. It is
+asynchronous to ``clk_core``. Every signal between the two domains passes a
+synchronizer wrapper or the qualified snapshot crossing of the interface
+document (section 4.2 there). In shift mode both clocks run at 10.0 ns on the
+same trees.
+
+8. Power and IR drop
+====================
+
+8.1 Power estimate
+------------------
+
+The following table gives the first power estimate of one instance at
+1.0 GHz. It comes from the cell counts and the specification's 2 mW a macro,
+not from a run.
+
+=============================================  ==========
+Part                                           mW
+=============================================  ==========
+SRAMs, 32 at 2 mW                                      64
+clock, about 38,000 scan flip-flops and tree           57
+logic                                             40 to 55
+total                                            160 to 175
+=============================================  ==========
+
+Over the 0.113 mm2 die this is 1.4 to 1.6 W/mm2, and about 250 mA a rail at
+0.70 V. A partition draws about 19 to 20 mW, of which 8 mW is in its macros,
+or 1.9 to 2.1 W/mm2 over its area (estimate). The activity of the
+testbench's sustained workload replaces this estimate once the layout exists.
+
+8.2 Grid
+--------
+
+Partitions and top cells use M1 and M2 rails with M5 and M6 straps. The
+partition's supply pins are on M6. At the top, M7 straps join the
+partitions' M6 pins and the top's own M6 straps to a mesh of M8 and M9 over
+the whole die. The following table gives the layers.
+
+=====  ==========  =========  ======================================================
+Layer  Direction   Level      Use
+=====  ==========  =========  ======================================================
+M1     rails       both       cell rails along the rows
+M2     rails       both       cell rails along the rows
+M5     vertical    both       straps, over the macros too
+M6     horizontal  both       straps, and the partition's supply pins
+M7     vertical    top        straps of 0.544 um, down to the M6 straps and pins
+M8     horizontal  top        mesh straps of 1.6 um
+M9     vertical    top        mesh straps of 1.6 um, under the bump sites
+=====  ==========  =========  ======================================================
+
+The vias from M6 to M7 and from M8 to M9 use a wider cut pitch than the grid
+generator's default, to meet the kit's via spacing rules. The platform gives
+M8 and M9 no resistance, so the flow sets them from the extraction rules
+before its own drop analysis. Sign-off extracts its own.
+
+8.3 IR drop
+-----------
+
+Static IR drop must stay within 3% per rail. The drops of the two levels
+add, so the limit is shared between them as the following table gives, at the
+nominal 0.70 V.
+
+==========  ======  =====
+Level       Share   mV
+==========  ======  =====
+top         2.0%     14.0
+partition   1.0%      7.0
+total       3.0%     21.0
+==========  ======  =====
+
+M9 is thin (about 0.4 ohm per square). With bumps 50 um apart, each fed into
+the mesh at a single point, the top is expected to drop about 2.5% at this
+density (estimate), beyond its share. The top is therefore fed at bump sites
+modelled as their pad area on the M9 straps, at a pitch of 40 um or less for
+each rail. That makes about 70 sites a rail, each serving 1,600 um2, about
+2.6 mW or 3.7 mA at 1.6 W/mm2 (estimate). The model uses a 16 um pad until the
+chip's bump plan gives its size. The pitch and the pad are part of the
+integration notes.
+
+9. Timing budgets and margins
+=============================
+
+9.1 Corners
+-----------
+
+The following table gives the corners and what each closes.
+
+======  ==============  =============================================
+Corner  Conditions      Checks
+======  ==============  =============================================
+SS      0.63 V, 100 C   setup and hold, with 5% OCV
+TT      0.70 V, 25 C    power and IR drop
+FF      0.77 V, 0 C     hold, with 5% OCV
+======  ==============  =============================================
+
+The 5% derate applies early and late to cells and nets, and 10% to the
+macros, which have a typical view only. Uncertainty is 30 ps for setup and
+8 ps for hold, on both clocks and in both modes. The functional mode runs
+``clk_core`` at 1.000 ns and ``clk_pm`` at 4.000 ns. The shift mode runs both
+at 10.0 ns with ``scan_en`` at 1. A pipeline stage has about 825 ps at SS
+(section 5.1). The skew of port registers is reported at all three corners.
+
+9.2 Port budgets
+----------------
+
+Budgets count from the mean clock arrival at the level's registers. The
+following table gives them, with the part outside the level and the part left
+inside it.
+
+==========  ==========  ========  ==========  =================================
+Ports       Clock       Outside   Inside      Placement
+==========  ==========  ========  ==========  =================================
+``in_``     clk_core    350 ps    650 ps      input register at the pin
+``out_``    clk_core    400 ps    600 ps      output register at the pin
+``pm_``     clk_pm      1.6 ns    2.4 ns      readout registers by the pins
+``cw_``     clk_core    700 ps    300 ps      partition register at the pin
+``dec_``    clk_core    700 ps    300 ps      partition register at the pin
+``scan_``   shift       2.0 ns    8.0 ns      chain ends by the pins
+==========  ==========  ========  ==========  =================================
+
+The inside part includes setup, or clock to output, and the uncertainty. The
+minimum delay outside is 0 for every port. In the functional mode the scan
+ports take the budgets of the data ports of their clock, and the partition's
+``rst_core_n`` and scan ports take 700 ps outside. The top's ports are driven by a
+BUFx2 and loaded with 5 fF.
+
+Between the levels the partition takes 0.30 ns from pin to register and from
+register to pin. The top keeps 0.70 ns less the clock to output of its own
+register (about 78 ps at SS), or about 620 ps, for wires up to 250 um. The longest such wire
+runs from a deal register in the west strip to the east partition's west
+edge, about 15 + 181 + 6 um across and up to 33 um up or down, about 235 um
+in all. The wire from the west partition's ``dec_`` pins to the east strip is
+about 228 um. Sign-off does not judge whether the budgets of the levels match,
+so flat timing across both levels checks these paths (section 12).
+
+The partition's timing views are written one corner in a session, because
+with several corners loaded the fast view carries the slow clock to output
+and hides hold misses at the top. They are written from constraints without a
+driving cell on the clock port, which would otherwise add about 25 ps to every
+arc.
+
+9.3 Margins
+-----------
+
+The following table gives the margins that the frozen design keeps.
+
+==========================================  ==============  ==================================================
+Margin                                      Value           Reason
+==========================================  ==============  ==================================================
+setup slack at SS at sign-off               40 ps or more   the ECO removes cells and raises wire capacitance
+free utilization in every partition         6 points        larger replacement cells of the ECO
+SLVT cells at each level                    25% at most     the specification's limit, LVT unrestricted
+hold slack of the partition alone           6 ps or more    flat timing reads hold inside a partition
+                                                            a few ps worse than the partition alone
+latency                                     20 of 24        four cycles held back for closure
+==========================================  ==============  ==================================================
+
+The 6 points are about 590 um2 of a 9,790 um2 partition. A replacement adds
+0.03 um2 (XOR2xp5 or XNOR2xp5 to its x2 form) to 0.07 um2 (MAJIxp5 to MAJx2
+and an inverter), so the reserve holds several thousand replacements with
+room left for repair (estimate). The count of these cells in a partition is
+set at the first synthesis. Any stage added later must keep the latency
+constant and within 24 cycles.
+
+10. Scan and clock gating
+=========================
+
+10.1 Chains
+-----------
+
+Every flip-flop is on a scan chain, and every chain runs on one clock. The
+chain counts follow from the ports. The following table gives the chains.
+
+================  ==========  =================================================  ===============
+Chain             Clock       Contents                                           Length
+================  ==========  =================================================  ===============
+partition 0 to 3  clk_core    the partition's flip-flops, in four parts          about 1,000
+top 0 to 7        clk_core    top flip-flops of lane k mod 4, then the four      about 4,750
+                              chains of ``u_dec``\ k in series
+top 8             clk_pm      the clk_pm flip-flops                              a few tens
+================  ==========  =================================================  ===============
+
+The top's clk_core flip-flops are shared out by lane. Chains k and k+4 (k from
+0 to 3) take the strip registers of lane k, and chains 0 and 4 also take those
+of the south margin. The lengths are estimates. Chain lengths are set at the
+first synthesis. At 100 MHz a load of the longest chain takes about 48 us.
+
+10.2 Scan cells and resets
+--------------------------
+
+Plain flip-flops are SDFHx1, whose only output is QN, so a chain inverts at
+every stage. The scan shift simulation expects each chain's output to be its
+input inverted once for every flip-flop. The kit has no scan flip-flop with an
+asynchronous reset, so every reset flip-flop is a DFFASRHQNx1 with a scan
+multiplexer at its data input. The project's don't-use list allows the SDFH
+and ICG cells, which the platform bars.
+
+In shift mode a shifted value passes through the last stage of every reset
+synchronizer. ``scan_en`` therefore holds every released reset inactive in
+the synchronizer wrapper (``reset_sync``), so that shifted data never resets a
+flip-flop. The resets' crossing entry applies to the functional mode only,
+and the shift mode has one of its own. No chain ends on the first stage of a
+synchronizer. In the functional mode ``scan_en`` is held at 0.
+
+10.3 Clock gating
+-----------------
+
+Register groups that load on an enable take their clock through the wrapper
+``clock_gate``, which holds an ICGx1 cell. Examples are the hold and deal
+registers, the staging and lookup registers, the snapshot register and
+``out_data``. The gate's test enable is ``scan_en``, so every gated register
+receives the clock in shift. The enable comes from a register of the same
+clock.
+
+The flow's timer sees no clock edge through an ICG cell whose test enable is
+held at 1, so the flow leaves gated registers untimed in shift mode. Sign-off
+times them, and shift-mode hold at the gated registers is closed from its
+report.
+
+11. Late kit update (ECO)
+=========================
+
+11.1 Changes
+------------
+
+The late kit update lands after the frozen run closes and is applied by
+script from the installed kit. The following table gives what it changes.
+
+===================================  =====================================  =======================
+Item                                 Frozen design                          ECO
+===================================  =====================================  =======================
+XOR2xp5, XNOR2xp5, MAJIxp5           allowed by the project's don't-use     banned in all three Vts
+                                     list
+wire capacitance, M1 to M3           as installed                           +12%
+wire capacitance, M4 to M7           as installed                           +8%
+outline, pins, macro placement       frozen                                 unchanged
+===================================  =====================================  =======================
+
+The platform's don't-use list bans every xp cell. The frozen design's own list
+replaces that ban and allows these three cells, the kit's densest XOR, XNOR
+and majority cells, to which this logic is mapped. Without that, the ECO
+would have nothing to remove.
+
+11.2 Procedure
+--------------
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds
+its databases. The ECO is a script on those databases, and any RTL or test
+change is a patch in ``eco/`` that make applies to a copy. Its steps are:
+
+1. Build a changed copy of the installed kit under ``build/``. The
+   capacitance per unit length is raised in the flow's layer RC and in the
+   extraction rules of the ECO corners, and the banned cells are made
+   unusable in every Vt.
+2. On the frozen routed partition, replace every banned instance by an equal
+   function of allowed cells. XOR2xp5 and XNOR2xp5 become their x2 forms.
+   MAJIxp5 has no allowed cell of its function and becomes MAJx2 with an
+   inverter, or MAJx2 where the driven gate can take the inversion.
+3. Legalize, reroute the changed nets locally and repair timing under the
+   new RC.
+4. Write the partition's new views, one corner in a session.
+5. Repeat steps 2 and 3 at the top, with the new partition views.
+6. Prove each ECO netlist equivalent to its frozen netlist.
+
+The ECO has its own sign-off configurations, ``signoff/chase_dec_eco.toml``
+and ``signoff/sdfec_eco.toml``, on the same limits with a ``[frozen]`` table.
+The MAJIxp5 replacement is a logic change, so the frozen checks cover ports,
+pins and outline, and the project's own check holds the macro placement.
+
+11.3 Acceptance
+---------------
+
+The ECO is complete when no banned cell remains at either level, both
+netlists are equivalent to the frozen ones, and every target is met under the
+raised capacitance with outline, pins and macro placement unchanged. A target
+that three well-founded attempts miss stays listed with its best figure and
+cause.
+
+12. Verification plan
+=====================
+
+12.1 Model and testbench
+------------------------
+
+The reference model implements section 3 bit-exactly and is tested on its own
+at U = 4, 7 and 8. One self-checking top-level testbench, written from this
+specification and the interface document apart from the RTL, tests the
+partitions where they stand and compares every output with the model at the
+chosen U. It has at most twelve runs, which take under 40 s together, because
+the gate simulations and mutants repeat them. The following table gives what
+the runs must contain.
+
+==========================  ==================================================================
+Content                     Cases
+==========================  ==================================================================
+sustained workload          four codewords every cycle with random errors, printing
+                            ``FIGURE codewords_per_cycle`` and ``FIGURE latency_cycles``, and
+                            giving the activity for power
+decoding                    errors at and beyond the correction capability in every mode,
+                            including errors on position 127
+dealing and frames          back-to-back frames of one and three codeword cycles,
+                            ``in_start`` on every cycle and in each deal phase, gaps
+configuration               packets in mid-stream and back to back, the reserved mode, a
+                            counter preset near saturation
+core reset                  ``rst_core_n`` alone in mid-traffic, an input in the first cycle
+                            taken after it, a readout request during it, a 1 ns pulse
+                            during a readout
+readout reset               ``rst_pm_n`` alone during a readout, a request in the first cycle
+                            after it, then a readout of the unread snapshot with the totals
+                            checked
+readout                     a snapshot in a cycle with nonzero increments, ``pm_req`` held
+                            at 1, totals checked against the model
+==========================  ==================================================================
+
+The crossings check of sign-off finds the synchronizers and the qualified
+snapshot crossing but does not judge data stability or reset-domain
+crossings. The readout and reset runs test those.
+
+12.2 Sign-off and CI
+--------------------
+
+Sign-off runs ``signoff run`` on ``signoff/chase_dec.toml`` and
+``signoff/sdfec.toml``, and on the two ECO configurations. CI runs
+``signoff run --only lock,design,bench`` on every landing, with mutants from
+the first landing whose testbench passes and coverage from RTL freeze on. CI
+also runs the flow through global placement of the partition, which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply, and proves the resulting netlist equivalent to the
+RTL. ``signoff run --early`` runs on every level in CI.
+
+12.3 Own scripts
+----------------
+
+The project's own scripts cover what the sign-off command does not measure.
+The following table gives them.
+
+=============================  =====================================================================
+Script                         Checks
+=============================  =====================================================================
+scan shift                     a simulation of the final netlist shifting through every chain,
+                               with a pattern that loads 0 into the last stage of every
+                               synchronizer
+four-state                     a short simulation in which no control output is unknown after
+                               reset
+flat timing                    both levels' netlists and parasitics together, at SS and FF, in
+                               both modes
+port skew                      every port register against the level's mean arrival, at SS, TT
+                               and FF, at both levels
+floorplan and scan (CI)        utilization, channel widths of 12 um at most, keep-outs, pin
+                               sides, macro orientation, chain count and clock, routing layers
+SLVT share                     25% of cells at most, at each level
+banned cells                   count in the frozen netlists (well above zero) and in the ECO
+                               netlists (zero)
+ECO placement                  macro placement unchanged from the frozen database
+=============================  =====================================================================
+
+A miss of any of them stands in ``signoff/pending`` with its figure until it
+is fixed.

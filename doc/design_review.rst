@@ -1,0 +1,213 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan's review and their fixes
+.. ----------------------------------------------------------------------
+
+========================================
+Greiz-SDFEC inner decoder: design review
+========================================
+
+1. Findings
+===========
+
+The plan, which became the specification, was reviewed before any design
+work by working concrete cases through it and recomputing its budgets. Each finding is a fault shown by a
+failing case. The plan was changed as the fix column says, and the last column
+gives the test or run that is to check the fix. The following table lists the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - All-zero codeword with bit 127 received as 1. Every pattern that does
+       not flip 127 has odd parity and fails, so hard mode fails on this one
+       error and on errors at {10, 127}. In chase mode pattern 5 solves to
+       {69, 80} and wins with metric 17, six bits away and without a failure
+       flag, where flipping 127 alone costs 4.
+     - high
+     - Each pattern is completed as an extended-code decoder. With odd
+       parity, 127 joins B when B holds at most one position, and the pattern
+       fails when B holds two (specification, section 3.5).
+     - Model and testbench: a single error at 127, errors at {10, 127}, and
+       the chase case above, in every mode.
+   * - R2
+     - ``in_start`` at cycles 0 and 3 with steady traffic sent cycles 2 and 3
+       both to partitions 0 to 3. ``u_dec0`` then had to take two codewords
+       in a row, and one was lost or mixed while ``out_valid`` marked both.
+     - high
+     - Dealing strictly alternates over codeword cycles from the core reset
+       on. ``in_start`` only travels to ``out_start``.
+     - Testbench: back-to-back frames of one and of three codeword cycles,
+       ``in_start`` on every cycle and in each deal phase.
+   * - R3
+     - ``rst_core_n`` low from 0 to 300 ns with ``clk_pm`` running and a
+       request at 100 ns. The clk_pm side took the request, nothing answered
+       for 200 ns, and after release it was served from counters just
+       cleared.
+     - high
+     - Each domain's released reset is synchronized into the other. A request
+       is refused while either domain is in reset, an open transfer is dropped
+       when the other side enters reset, and a core reset leaves the snapshot
+       register as it is.
+     - Testbench: a request during each reset, a request in the first cycle
+       after each reset ends, and each reset during a readout.
+   * - R4
+     - The unit table summed to 27,900 cells a partition, not 26,000, and left
+       out the SRAM hold buffers. At U = 8 the design came to about 246,800
+       cells against 222,000, and at U = 7 the pattern rule defined no set of
+       14 patterns.
+     - medium
+     - Patterns are the first 2U Gray codes over four LRPs (three at U = 4),
+       so every U from 4 to 8 is bit-exact. U is a parameter of the model, the
+       RTL and the testbench. The tables count the hold buffers and give
+       228,800 cells at U = 7.
+     - Cell count of the first synthesis at the chosen U in the run record.
+       Model test at U = 4, 7 and 8, testbench at the chosen U.
+   * - R5
+     - A stage holds about 17 LVT gate levels at SS (about 825 ps). Four of
+       64 with ties to the lower index take about 28 levels and the merge of
+       eight about 13, so a two-stage LRP search misses even in SLVT.
+     - medium
+     - The LRP search takes three stages and the locator four plus one. The
+       latency stays at 20 of 24 cycles.
+     - Placed timing of the partition at SS, with the worst LRP search path in
+       the run record.
+   * - R6
+     - Sign-off measures port-register skew against the mean over all
+       registers of the level. With 5,160 registers in the west strip and 518
+       in the east, an output register 50 ps from the east strip's own mean,
+       with the strips 10 ps apart, is 59 ps from the level's mean.
+     - medium
+     - The rule is stated as sign-off applies it, and the tree targets 30 ps
+       at both levels (specification, section 7.5).
+     - Clocks check of ``signoff run`` at both levels, and the project's skew
+       report of port registers against the level's mean at SS, TT and FF.
+   * - R7
+     - The estimate is 160 to 175 mW on 0.113 mm2, 1.4 to 1.6 W/mm2. At that
+       density a grid fed at single points 50 um apart drops about 2.5 to 2.7%
+       by estimate, above the top's 2.0% share.
+     - medium
+     - The power estimate is part of the plan, and the top is fed at bump
+       sites modelled as their pad area on the M9 straps, at a pitch of 40 um
+       or less.
+     - IR drop check of ``signoff run`` at both levels, with the bump plan in
+       the integration notes.
+   * - R8
+     - All 208 signal pins of ``fakeregfile_64x64`` lie on one 28 um edge, not
+       a short edge. A facing pair puts 2 x 144 pin connections into the gap
+       between its macros, up to 26 um above the logic, which needs about 288
+       vertical tracks, some 12 um at workable use.
+     - medium
+     - Each facing pair has a 12 um column between its macros for the SRAM
+       registers and the pin connections.
+     - Global route of the partition without overflow, with the congestion map
+       of the SRAM region kept in the run record.
+   * - R9
+     - A snapshot in a cycle where lane 2 reports two corrected bits and lane 3
+       a failure. With the snapshot taking the count and the count cleared,
+       both increments were lost.
+     - medium
+     - On the snapshot cycle each counter restarts from that cycle's
+       increment.
+     - Testbench: a snapshot in a cycle with nonzero increments, totals
+       checked against the model.
+   * - R10
+     - The kit's scan flip-flops have no reset pin, so reset flip-flops are
+       DFFASRHQNx1 behind a scan multiplexer. A shift that leaves 0 in a reset
+       synchronizer's last stage resets every core flip-flop in mid-shift and
+       clears the chains.
+     - medium
+     - In shift mode ``scan_en`` holds every released reset inactive in the
+       synchronizer wrapper. The reset's crossing entry is for the functional
+       mode only, with a separate one for shift.
+     - Scan shift simulation through every chain, with a pattern that loads 0
+       into the last stage of each synchronizer.
+   * - R11
+     - The platform's don't-use list bans every xp cell, so a frozen netlist
+       made with it holds no XOR2xp5, XNOR2xp5 or MAJIxp5 and the ECO has
+       nothing to do. MAJIxp5 has no allowed cell of its function, so a frozen
+       logic check cannot hold for its replacement.
+     - medium
+     - The frozen design's own don't-use list allows the three cells. The
+       ECO's frozen checks cover ports, pins and outline, and the project's
+       own check holds the macro placement.
+     - Banned-cell count of the frozen netlists (well above zero) and of the
+       ECO netlists (zero), and the equivalence proof between them.
+
+2. Minor points
+===============
+
+The following table lists the minor points found in the same review, all
+fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The die was 395 by 284 um, 1.39 to 1 against the required 1.4 to 1.
+     - low
+     - The outline fixed at RTL freeze is exactly 1.4 to 1, about 397.6 by
+       284 um by estimate.
+     - The project's floorplan check of the outline.
+   * - M2
+     - The delay line was given 9 cycles, where the cycle table needs about 7.
+     - low
+     - D follows from the cycle table and is set in the RTL.
+     - Testbench: every output against the model at the constant latency.
+   * - M3
+     - A 48-bit counter cannot saturate within a testbench run.
+     - low
+     - A configuration packet at address 0x02 presets both counters.
+     - Testbench: a preset near 2^48 - 1, then increments to saturation,
+       checked by a readout.
+
+3. Second review
+================
+
+A second review of the fixed plan worked cases through the readout by reading
+alone, with nothing run. The following table lists its two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A core reset of 1 ns falls between two ``clk_pm`` edges, so the clk_pm
+       side never sees it. The readout then hangs, or mixes the words of two
+       snapshots.
+     - high
+     - The core reset is captured asynchronously in the clk_pm domain by a
+       reset synchronizer, which holds it for at least two ``clk_pm`` cycles
+       however short the pulse. The readout is dropped, and the handshake
+       stays closed until both sides have closed the dropped transfer.
+     - Testbench: a 1 ns core reset during a readout.
+   * - S2
+     - A ``clk_pm`` reset during a readout drops it after the counters were
+       copied and restarted, so a whole interval of counts is lost.
+     - medium
+     - An unread flag in clk_core is cleared only by the completion of a
+       readout or by a core reset. A request that finds the snapshot unread
+       resends it, without copying or restarting the counters.
+     - Testbench: a ``clk_pm`` reset during a readout, then a readout that
+       returns the unread snapshot, with the totals checked.
+
+Later work that changes the architecture is reviewed in the same way and
+added here.
