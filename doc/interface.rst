@@ -155,9 +155,11 @@ arrive back to back or between any two codeword cycles.
 Two saturating 48-bit counters run in ``clk_core``. The corrected-bit counter
 adds the number of flipped positions of every decoded codeword (0 to 6, always
 0 in bypass and for a failed codeword). The failure counter adds one for every
-codeword with ``out_fail`` set. A codeword is counted once, in a cycle between
-its result leaving the partition and a few cycles after ``out_valid``. The
-following table gives the update of each counter in one ``clk_core`` cycle,
+codeword with ``out_fail`` set. The results of a codeword cycle at ``in_llr``
+in cycle n are in the counters from cycle n + 22. A preset packet at
+``in_llr`` in cycle n sets the counters in cycle n + 3, so it replaces the
+counts of codeword cycles up to n - 20, and the counts of later cycles are
+added to the preset. The following table gives the update of each counter in one ``clk_core`` cycle,
 where *inc* is that cycle's increment. A sum is saturated at 2^48 - 1.
 
 =================  ==================  ==================
@@ -225,8 +227,7 @@ the second rising edge of ``clk_core`` after its rise. The following happens.
   read, and the dealing restarts with partitions 0 to 3. The snapshot register
   keeps its content.
 * The reset reaches the clk_pm side asynchronously, however short it is.
-  ``pm_ready`` is 0 from the first rising ``clk_pm`` edge after the fall of
-  ``rst_core_n``. A readout in progress is dropped. ``pm_valid`` is 0 from that
+  ``pm_ready`` falls with ``rst_core_n``, asynchronously. A readout in progress is dropped. ``pm_valid`` is 0 from that
   edge on, and the dropped readout never shows ``pm_last``.
 * ``pm_ready`` rises again only after both sides have left reset and the
   dropped transfer has been closed on both sides, at most 12 ``clk_pm``
@@ -248,6 +249,10 @@ rise. The following happens.
   same snapshot. No count is lost.
 * ``pm_ready`` rises again at most 12 ``clk_pm`` cycles after ``rst_pm_n``
   rises.
+* A clk_pm reset in the three ``clk_core`` cycles after ``pm_last`` can
+  withdraw the completion before the core side has seen it. The snapshot then
+  stays unread, and the next readout returns it a second time. Counts can be
+  repeated in this case but are never lost.
 * Decoding is not affected.
 
 5.3 Release timing
