@@ -1,0 +1,148 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Builds of the decoder partition and top level
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD_DIR := $(CURDIR)/build
+RTL_FILES := rtl/gf_pkg.sv $(filter-out rtl/gf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Levels
+chase_dec_BLACKBOXES :=
+chase_dec_CLOCKS     := clk_core
+sdfec_BLACKBOXES     := chase_dec
+sdfec_CLOCKS         := clk_core clk_pm
+
+include flow/dont_use.mk
+include $(sort $(wildcard tools/*.mk))
+
+.PHONY: FORCE
+FORCE:
+
+# A stage that fails leaves no result behind that a later run could take
+.DELETE_ON_ERROR:
+
+# ======================================================================
+# Stamps
+# ======================================================================
+
+# A stage is redone when the content of its inputs changes. Each stage
+# has a stamp that holds a hash of its input files and settings, and the
+# stamp is rewritten, and its date moved, only when that hash changes.
+# stamp FILES SETTINGS
+define stamp
+	@mkdir -p $(@D)
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/dont_use.mk
+
+define synth_rules
+$(BUILD_DIR)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$(SYNTH_INPUTS) constraints/$(1)_func.sdc,$(TOOL_VERSIONS) $(NUM_CORES) $($(1)_BLACKBOXES))
+
+$(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth.stamp
+	$$(call synthesize,$(1))
+
+.PHONY: synth-$(1) equiv-synth-$(1)
+synth-$(1): $(BUILD_DIR)/$(1)/synth/$(1).v
+
+# Synthesized netlist against the RTL
+equiv-synth-$(1): $(BUILD_DIR)/$(1)/synth/$(1).v
+	$$(call equivalence,$(1),synth,$$<,)
+endef
+
+$(foreach level,chase_dec sdfec,$(eval $(call synth_rules,$(level))))
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+FLOORPLAN_SCRIPTS = flow/scripts/outline.tcl flow/scripts/place_pins.tcl flow/scripts/scan_swap.tcl \
+                    flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/save_views.tcl
+PLACE_SCRIPTS     = flow/scripts/scan_stitch.tcl
+
+define layout_rules
+$(BUILD_DIR)/$(1)/floorplan.stamp: $(BUILD_DIR)/$(1)/synth/$(1).v FORCE
+	$$(call stamp,$$< $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(1)/*.tcl) flow/$(1)/flow.sdc \
+	  constraints/$(1)_func.sdc flow/common.mk flow/$(1)/config.mk tools/flow.mk,$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(BUILD_DIR)/$(1)/floorplan.odb: $(BUILD_DIR)/$(1)/floorplan.stamp
+	$$(call floorplan,$(1))
+
+$(BUILD_DIR)/$(1)/place.stamp: $(BUILD_DIR)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$$< $(PLACE_SCRIPTS) flow/$(1)/place.mk tools/flow.mk,$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(BUILD_DIR)/$(1)/placed.odb: $(BUILD_DIR)/$(1)/place.stamp
+	$$(call place,$(1))
+
+$(BUILD_DIR)/$(1)/report.stamp: $(BUILD_DIR)/$(1)/placed.odb FORCE
+	$$(call stamp,$$< flow/scripts/report_place.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/$(1)/reports/place_timing.txt: $(BUILD_DIR)/$(1)/report.stamp
+	@mkdir -p $$(@D)
+	REPORT_DIR=$(BUILD_DIR)/$(1)/reports $$(call flow_run,$(1),flow/scripts/report_place.tcl)
+
+# Placed netlist, with scan, against the RTL
+.PHONY: equiv-place-$(1)
+equiv-place-$(1): $(BUILD_DIR)/$(1)/placed.odb
+	$$(call equivalence,$(1),place,$(BUILD_DIR)/$(1)/placed.v,scan)
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) early-$(1) picture-$(1)
+floorplan-$(1): $(BUILD_DIR)/$(1)/floorplan.odb
+place-$(1): $(BUILD_DIR)/$(1)/reports/place_timing.txt
+
+# Constraints and taps of the placed layout, by the sign-off command
+early-$(1): $(BUILD_DIR)/$(1)/placed.odb
+	signoff run signoff/$(1).toml --early $(BUILD_DIR)/$(1)/placed.def
+
+# Picture of the placed layout
+picture-$(1): $(BUILD_DIR)/$(1)/placed.odb
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$(1)/placed.def PICTURE_PNG=$(BUILD_DIR)/$(1)/reports/placed.png \
+	  $$(call check_run,$(1),flow/scripts/picture.tcl)
+
+# Floorplan and scan targets, held against the placed DEF
+check-floorplan-$(1): $(BUILD_DIR)/$(1)/placed.odb
+	CHECK_DEF=$(BUILD_DIR)/$(1)/placed.def $$(call check_run,$(1),scripts/check_floorplan.tcl)
+endef
+
+$(eval $(call layout_rules,chase_dec))
+
+# The top is not placed yet: its constraints are held on the netlist
+.PHONY: early-sdfec
+early-sdfec: $(BUILD_DIR)/sdfec/synth/sdfec.v
+	signoff run signoff/sdfec.toml --early $<
+
+# The check must refuse a layout with cw_valid moved to the east edge
+.PHONY: check-floorplan-fails
+check-floorplan-fails:
+	@mkdir -p $(BUILD_DIR)/chase_dec
+	@if CHECK_DEF=$(CURDIR)/tests/cases/chase_dec_pin_moved.def $(call check_run,chase_dec,scripts/check_floorplan.tcl) \
+	    > $(BUILD_DIR)/chase_dec/check_fails.log 2>&1; then \
+	  echo "The floorplan check passed tests/cases/chase_dec_pin_moved.def"; exit 1; fi
+	@grep '^FAIL' $(BUILD_DIR)/chase_dec/check_fails.log
+	@grep -q '^FAIL  pin sides .*cw_valid on east, not west' $(BUILD_DIR)/chase_dec/check_fails.log \
+	  || { echo "The floorplan check failed, but not on the moved pin"; exit 1; }
+
+# The bad layout above, made from the placed partition
+.PHONY: case-pin-moved
+case-pin-moved: $(BUILD_DIR)/chase_dec/placed.odb
+	CHECK_DEF=$(BUILD_DIR)/chase_dec/placed.def CASE_DEF=$(CURDIR)/tests/cases/chase_dec_pin_moved.def \
+	  $(call check_run,chase_dec,tests/cases/chase_dec_pin_moved.tcl)
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+.PHONY: ci
+ci: place-chase_dec check-floorplan-chase_dec check-floorplan-fails equiv-place-chase_dec early-chase_dec early-sdfec
+	signoff run signoff/chase_dec.toml --only lock,design,bench
+	signoff run signoff/sdfec.toml --only lock,design,bench
