@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module chase_dec #(
-  parameter int U = 7
+  parameter int U = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module metric_select #(
-  parameter int U = 7
+  parameter int U = 8
 ) (
   input  logic              clk_core,
   input  logic              scan_en,

@@ -6,7 +6,7 @@
 module pattern_syndromes
   import gf_pkg::*;
 #(
-  parameter int U = 7,
+  parameter int U = 8,
   parameter int L = 4
 ) (
   input  logic                clk_core,

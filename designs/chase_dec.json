@@ -1,0 +1,78 @@
+{
+  "top": "chase_dec",
+  "files": [
+    "rtl/gf_pkg.sv",
+    "rtl/chase_dec.sv",
+    "rtl/chase_front.sv",
+    "rtl/clock_gate.sv",
+    "rtl/correction.sv",
+    "rtl/cw_rx.sv",
+    "rtl/llr_buffer.sv",
+    "rtl/locator_unit.sv",
+    "rtl/lrp_merge.sv",
+    "rtl/lrp_search.sv",
+    "rtl/magnitude_lookup.sv",
+    "rtl/metric_select.sv",
+    "rtl/pattern_syndromes.sv",
+    "rtl/ram_2p_64x64.sv",
+    "rtl/syndrome_calc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sdfec_tb",
+    "files": [
+      "rtl/config_decode.sv",
+      "rtl/input_stage.sv",
+      "rtl/lane_deal.sv",
+      "rtl/lane_merge.sv",
+      "rtl/perf_counters.sv",
+      "rtl/pm_readout.sv",
+      "rtl/reset_sync.sv",
+      "rtl/saturating_counter.sv",
+      "rtl/sdfec.sv",
+      "rtl/snapshot_handshake.sv",
+      "rtl/synchronizer.sv",
+      "model/fec_model_pkg.sv",
+      "tb/sdfec_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_dec0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fec_model_pkg.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chase_dec/config.mk",
+    "sdc": [
+      "constraints/chase_dec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_codewords_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
