@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# flow.sdc
+# Layout constraints of the decoder top level
+# ----------------------------------------------------------------------
+
+source [file join $::env(DESIGN_DIR) .. .. constraints sdfec_func.sdc]
+
+# The layout leaves scan_en free, so that the shift paths get their hold
+# repair with the functional ones. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk_core 0 [get_ports scan_en]
