@@ -52,7 +52,16 @@
     "seconds": 40,
     "instance": "dut.u_dec0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=capability +seed=2",
+      "+test=review +seed=3",
+      "+test=config +seed=4",
+      "+test=framing +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=pm_reset +seed=7",
+      "+test=readout +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
