@@ -31,6 +31,8 @@ FORCE:
 # A stage is redone when the content of its inputs changes. Each stage
 # has a stamp that holds a hash of its input files and settings, and the
 # stamp is rewritten, and its date moved, only when that hash changes.
+# The thread count is no input: runs with other counts in the same build
+# folder would otherwise redo each other's stages.
 # stamp FILES SETTINGS
 define stamp
 	@mkdir -p $(@D)
@@ -46,7 +48,7 @@ SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/dont_use.mk
 
 define synth_rules
 $(BUILD_DIR)/$(1)/synth.stamp: FORCE
-	$$(call stamp,$(SYNTH_INPUTS) constraints/$(1)_func.sdc,$(TOOL_VERSIONS) $(NUM_CORES) $($(1)_BLACKBOXES))
+	$$(call stamp,$(SYNTH_INPUTS) constraints/$(1)_func.sdc,$(TOOL_VERSIONS) $($(1)_BLACKBOXES))
 
 $(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth.stamp
 	$$(call synthesize,$(1))
@@ -68,17 +70,20 @@ $(foreach level,chase_dec sdfec,$(eval $(call synth_rules,$(level))))
 FLOORPLAN_SCRIPTS = flow/scripts/outline.tcl flow/scripts/place_pins.tcl flow/scripts/scan_swap.tcl \
                     flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/save_views.tcl
 PLACE_SCRIPTS     = flow/scripts/scan_stitch.tcl
+CTS_SCRIPTS       = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/report_stage.tcl
+ROUTE_SCRIPTS     = flow/scripts/report_stage.tcl
+VIEW_SCRIPTS_PARTITION = flow/scripts/block_lef.tcl flow/scripts/block_timing.tcl
 
 define layout_rules
 $(BUILD_DIR)/$(1)/floorplan.stamp: $(BUILD_DIR)/$(1)/synth/$(1).v FORCE
 	$$(call stamp,$$< $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(1)/*.tcl) flow/$(1)/flow.sdc \
-	  constraints/$(1)_func.sdc flow/common.mk flow/$(1)/config.mk tools/flow.mk,$(TOOL_VERSIONS) $(NUM_CORES))
+	  constraints/$(1)_func.sdc flow/common.mk flow/$(1)/config.mk tools/flow.mk,$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/floorplan.odb: $(BUILD_DIR)/$(1)/floorplan.stamp
 	$$(call floorplan,$(1))
 
 $(BUILD_DIR)/$(1)/place.stamp: $(BUILD_DIR)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$$< $(PLACE_SCRIPTS) flow/$(1)/place.mk tools/flow.mk,$(TOOL_VERSIONS) $(NUM_CORES))
+	$$(call stamp,$$< $(PLACE_SCRIPTS) flow/$(1)/place.mk tools/flow.mk,$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/placed.odb: $(BUILD_DIR)/$(1)/place.stamp
 	$$(call place,$(1))
@@ -90,6 +95,43 @@ $(BUILD_DIR)/$(1)/reports/place_timing.txt: $(BUILD_DIR)/$(1)/report.stamp
 	@mkdir -p $$(@D)
 	REPORT_DIR=$(BUILD_DIR)/$(1)/reports $$(call flow_run,$(1),flow/scripts/report_place.tcl)
 
+# Clock tree, then repair against the port budgets of the tree
+$(BUILD_DIR)/$(1)/cts.stamp: $(BUILD_DIR)/$(1)/placed.odb FORCE
+	$$(call stamp,$$< $(CTS_SCRIPTS) flow/$(1)/cts.mk flow/$(1)/flow.sdc constraints/$(1)_func.sdc \
+	  tools/flow.mk,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/$(1)/cts.odb: $(BUILD_DIR)/$(1)/cts.stamp
+	$$(call clock_tree,$(1))
+
+# Global route, judged before the detailed route starts
+$(BUILD_DIR)/$(1)/groute.stamp: $(BUILD_DIR)/$(1)/cts.odb FORCE
+	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(wildcard flow/$(1)/route.mk) tools/flow.mk,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/$(1)/groute.odb: $(BUILD_DIR)/$(1)/groute.stamp
+	$$(call global_route,$(1))
+
+$(BUILD_DIR)/$(1)/routed.stamp: $(BUILD_DIR)/$(1)/groute.odb FORCE
+	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(wildcard flow/$(1)/route.mk) tools/flow.mk,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/$(1)/routed.odb: $(BUILD_DIR)/$(1)/routed.stamp
+	$$(call detail_route,$(1))
+
+# Extraction, final database and GDS
+$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/routed.odb FORCE
+	$$(call stamp,$$< $(ROUTE_SCRIPTS) tools/flow.mk,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
+	$$(call finish_layout,$(1))
+
+# Views of the routed partition for the level above: abstract, netlist,
+# GDS, and Liberty at each corner, each written in a session of its own
+# from constraints without driving cells
+$(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/final.odb FORCE
+	$$(call stamp,$$< $(VIEW_SCRIPTS_PARTITION) constraints/$(1)_func.sdc tools/flow.mk,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views.stamp
+	$$(call block_views,$(1))
+
 # Placed netlist, with scan, against the RTL
 .PHONY: equiv-place-$(1)
 equiv-place-$(1): $(BUILD_DIR)/$(1)/placed.odb
@@ -98,6 +140,31 @@ equiv-place-$(1): $(BUILD_DIR)/$(1)/placed.odb
 .PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) early-$(1) picture-$(1)
 floorplan-$(1): $(BUILD_DIR)/$(1)/floorplan.odb
 place-$(1): $(BUILD_DIR)/$(1)/reports/place_timing.txt
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) views-$(1) signoff-$(1)
+cts-$(1): $(BUILD_DIR)/$(1)/cts.odb
+groute-$(1): $(BUILD_DIR)/$(1)/groute.odb $(BUILD_DIR)/$(1)/congestion.png
+route-$(1): $(BUILD_DIR)/$(1)/routed.odb
+final-$(1): $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.png
+views-$(1): $(BUILD_DIR)/$(1)/views/$(1).lef
+
+# Pictures of the congestion around the SRAMs after global route, and
+# of the routed layout, drawn by the open tool from the DEF
+$(BUILD_DIR)/$(1)/congestion.png: $(BUILD_DIR)/$(1)/groute.odb flow/scripts/congestion.tcl
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	PICTURE_DEF=$(BUILD_DIR)/$(1)/groute.def PICTURE_PNG=$$@ \
+	  $$(call gui_run,$(1),flow/scripts/congestion.tcl) > $(BUILD_DIR)/$(1)/reports/congestion_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/reports/congestion_picture.log; exit 1; }
+
+$(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.odb flow/scripts/picture.tcl
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/$(1)/final.def PICTURE_PNG=$$@ \
+	  $$(call check_run,$(1),flow/scripts/picture.tcl) > $(BUILD_DIR)/$(1)/reports/final_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/reports/final_picture.log; exit 1; }
+
+# A whole sign-off run of the final layout
+signoff-$(1): $(BUILD_DIR)/$(1)/final.odb
+	signoff run signoff/$(1).toml --out $(BUILD_DIR)/$(1)/signoff
 
 # Constraints and taps of the placed layout, by the sign-off command
 early-$(1): $(BUILD_DIR)/$(1)/placed.odb

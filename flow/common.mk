@@ -11,8 +11,9 @@ export ASAP7_USE_VT  = LVT RVT SLVT
 # ======================================================================
 
 # SS at 0.63 V and 100 C for setup, FF for hold. The SRAM has one view,
-# read at both corners.
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# read at every corner. TT serves the timing views only.
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

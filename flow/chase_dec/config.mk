@@ -65,3 +65,4 @@ export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL     = $(PROJECT_FLOW_DIR)/scripts/pdn.tcl
 
 include $(PROJECT_FLOW_DIR)/chase_dec/place.mk
+include $(PROJECT_FLOW_DIR)/chase_dec/cts.mk

@@ -5,6 +5,10 @@
 
 export PLACE_DENSITY = 0.60
 
+# Port buffers are named, since the smallest buffer that is free is now
+# a hold delay cell
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+
 # Scan chains stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS           = 4

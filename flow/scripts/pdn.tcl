@@ -29,8 +29,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAMs
 # ======================================================================
 
-# The SRAM's supply pins are M4 bars across its width. The M5 straps
-# pass over the macro and take them through V4.
+# The SRAM's supply pins are M4 bars across its width. M5 straps five
+# times as dense as the cell grid's take them through V4 and join the
+# M6 straps above. With the cell grid's straps alone an SRAM's 2 mW
+# dropped 1.25% at its centre.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
