@@ -88,8 +88,90 @@ define place
 	$(call save_stage,$(1),3_place,placed)
 endef
 
+# restore_stage LEVEL NAME RESULT: a saved stage back into the flow's
+# results, so that the next stage starts from exactly that database
+define restore_stage
+	cp $(BUILD_DIR)/$(1)/$(2).odb $(call flow_results,$(1))/$(3).odb
+	cp $(BUILD_DIR)/$(1)/$(2).sdc $(call flow_results,$(1))/$(3).sdc
+endef
+
+# report_stage LEVEL RESULT WIRES NAME: timing, clock tree and cells of
+# a result in build/LEVEL/reports
+define report_stage
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	REPORT_DIR=$(BUILD_DIR)/$(1)/reports REPORT_STAGE=$(2) REPORT_WIRES=$(3) REPORT_NAME=$(4) \
+	  $(call flow_run,$(1),flow/scripts/report_stage.tcl) > $(BUILD_DIR)/$(1)/reports/$(4)_report.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/$(1)/reports/$(4)_report.log; exit 1; }
+	@grep -h -E '^(wns|tns|worst slack)' $(BUILD_DIR)/$(1)/reports/$(4)_timing.txt
+endef
+
+# clock_tree LEVEL: tree, SRAM clocks, port budgets, setup and hold repair
+define clock_tree
+	$(call flow_make,$(1)) clean_cts > /dev/null
+	$(call restore_stage,$(1),placed,3_place)
+	$(call flow_make,$(1)) do-cts
+	$(call save_stage,$(1),4_cts,cts)
+	$(call report_stage,$(1),4_cts,placement,cts)
+endef
+
+# global_route LEVEL: global route with repair and antenna repair
+define global_route
+	$(call flow_make,$(1)) clean_route > /dev/null
+	$(call restore_stage,$(1),cts,4_cts)
+	$(call flow_make,$(1)) do-5_1_grt
+	$(call save_stage,$(1),5_1_grt,groute)
+	$(call report_stage,$(1),5_1_grt,global_routing,groute)
+endef
+
+# detail_route LEVEL: detailed route and fill cells
+define detail_route
+	rm -f $(call flow_results,$(1))/5_2_* $(call flow_results,$(1))/5_3_* $(call flow_results,$(1))/5_route.*
+	$(call restore_stage,$(1),groute,5_1_grt)
+	$(call flow_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_stage,$(1),5_route,routed)
+	$(call report_stage,$(1),5_route,extraction,routed)
+endef
+
+# finish_layout LEVEL: extraction, final database, netlist and GDS with
+# the SRAMs
+define finish_layout
+	$(call flow_make,$(1)) clean_finish > /dev/null
+	$(call restore_stage,$(1),routed,5_route)
+	$(call flow_make,$(1)) do-finish do-gds
+	$(call save_stage,$(1),6_final,final)
+	cp $(call flow_results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds
+	cp $(call flow_results,$(1))/6_final.spef $(BUILD_DIR)/$(1)/final.spef
+	cp $(call flow_results,$(1))/6_final.v $(BUILD_DIR)/$(1)/final.v
+	$(call report_stage,$(1),6_final,extraction,final)
+endef
+
+# block_views LEVEL: abstract, netlist and GDS of the final layout, and
+# Liberty at each corner in a session of its own, from the functional
+# constraints without their driving cells, which would add the driver's
+# delay on the clock port to every arc
+VIEW_CORNERS_PARTITION = slow typical fast
+
+define block_views
+	@mkdir -p $(BUILD_DIR)/$(1)/views
+	grep -v '^ *set_driving_cell' constraints/$(1)_func.sdc > $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
+	BLOCK_DATABASE=$(BUILD_DIR)/$(1)/final.odb BLOCK_VIEW_DIR=$(BUILD_DIR)/$(1)/views \
+	  $(call flow_run,$(1),flow/scripts/block_lef.tcl) > $(BUILD_DIR)/$(1)/views/block_lef.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/views/block_lef.log; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS_PARTITION), \
+	  BLOCK_DATABASE=$(BUILD_DIR)/$(1)/final.odb BLOCK_VIEW_DIR=$(BUILD_DIR)/$(1)/views BLOCK_CORNER=$(corner) \
+	    BLOCK_SDC=$(BUILD_DIR)/$(1)/views/$(1)_views.sdc BLOCK_SPEF=$(BUILD_DIR)/$(1)/final.spef \
+	    $(call flow_run,$(1),flow/scripts/block_timing.tcl) > $(BUILD_DIR)/$(1)/views/block_timing_$(corner).log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/views/block_timing_$(corner).log; exit 1; };)
+	cp $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/views/$(1).gds
+	cp $(BUILD_DIR)/$(1)/final.v $(BUILD_DIR)/$(1)/views/$(1).v
+	@grep -h '^Views:' $(BUILD_DIR)/$(1)/views/block_timing_*.log
+endef
+
 # flow_run LEVEL SCRIPT: a script of the project in the flow's settings
 flow_run = $(call flow_make,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+
+# gui_run LEVEL SCRIPT: the same, in the open tool's GUI, off screen
+gui_run = QT_QPA_PLATFORM=offscreen $(call flow_make,$(1)) OPENROAD_EXE='$(CHECK_EXE) -gui' run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
 # check_run LEVEL SCRIPT: the same, with the open tool
 check_run = $(call flow_make,$(1)) OPENROAD_EXE=$(CHECK_EXE) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
