@@ -1,0 +1,89 @@
+.. ----------------------------------------------------------------------
+.. runs.rst
+.. Table of the layout runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+1. Table
+========
+
+Every run that decided something is listed below, with the stage it reached
+and its figures at that stage. Slack is the worst at SS (setup) or FF (hold),
+in ps, from the flow's own timer unless the stage is sign-off. Overflow is
+the global router's count of tracks over capacity. DRC is the router's
+violation count after detailed routing. Area is the standard-cell area in
+um2 (macros aside). A dash means the stage had no such figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 14 8 8 8 9 6 8 21
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - chase_dec
+     - 7366d03
+     - placement, U = 7
+     - 0 (+58.7)
+     - 0
+     - --
+     - 25 edges
+     - --
+     - 3,105
+     - r01_partition_size.rst
+   * - P2
+     - chase_dec
+     - cd9b32b
+     - placement, U = 8
+     - 0 (+47.8)
+     - 0
+     - --
+     - 20 edges
+     - --
+     - 3,304
+     - r01_partition_size.rst
+   * - T1
+     - sdfec
+     - 3aa1a6f
+     - global placement, five runs
+     - -383 to 0
+     - --
+     - --
+     - 18,689 to 0 edges
+     - --
+     - --
+     - r02_top_placement.rst
+   * - P3
+     - chase_dec
+     - 93f6b1a
+     - sign-off, first run
+     - --
+     - --
+     - --
+     - 64 tracks
+     - 0
+     - --
+     - r03_partition_signoff.rst
+   * - P4
+     - chase_dec
+     - 93f6b1a
+     - sign-off, SIGNOFF PASS
+     - 0 (+56.8)
+     - 0
+     - +7.2
+     - 64 tracks
+     - 0
+     - 3,450
+     - r03_partition_signoff.rst
