@@ -130,6 +130,7 @@ module sdfec_tb;
       fail("bench: too few mode-telling or failing words");
     end
     check_review_cases();
+    check_neighbour_case();
   end
 
   initial begin
@@ -1260,6 +1261,24 @@ module sdfec_tb;
         send_cycle(llr, 1'b0);
       end
     end
+
+    // LRPs of one quarter in every order of its groups, on every lane in
+    // both deal phases, alternating the half-word between lanes
+    set_mode(MODE_CHASE);
+    for (int order = 0; order < 256; order++) begin
+      for (int side = 0; side < 2; side++) begin
+        logic [2047:0] llr;
+        logic [511:0]  lane;
+        for (int k = 0; k < 4; k++) begin
+          if (!lrp_order_llr(order, side + 2 * ((k + order) % 2), lane)) begin
+            fail($sformatf("bench: no word for LRP order %h in quarter %0d", order, side + 2 * ((k + order) % 2)));
+          end
+          llr[512*k +: 512] = lane;
+        end
+        send_cycle(llr, 1'b0);
+        send_cycle(llr, 1'b0);
+      end
+    end
     wait_quiet();
     readout();
   endtask
@@ -1329,9 +1348,286 @@ module sdfec_tb;
     end
   endfunction
 
+  // Valid patterns beaten in their own batch
+
+  function automatic int gray_code(input int j);
+    return j ^ (j >> 1);
+  endfunction
+
+  function automatic int batch_of(input int j);
+    return j / U;
+  endfunction
+
+  // Four distinct positions below 127, in increasing order
+  function automatic void pick_lrps(output int lrp[4], inout logic [127:0] used);
+    int position;
+    int swap;
+    for (int b = 0; b < 4; b++) begin
+      do begin
+        position = $urandom_range(126, 0);
+      end while (used[position]);
+      used[position] = 1'b1;
+      lrp[b] = position;
+    end
+    for (int a = 0; a < 3; a++) begin
+      for (int b = 0; b < 3 - a; b++) begin
+        if (lrp[b] > lrp[b+1]) begin
+          swap = lrp[b];
+          lrp[b] = lrp[b+1];
+          lrp[b+1] = swap;
+        end
+      end
+    end
+  endfunction
+
+  // Pattern `winner` finds the sent word through errors at its own LRPs
+  // and at up to two positions of magnitude 2. The errors left over for
+  // pattern `beaten` lie on a weight-6 codeword whose other two positions
+  // have magnitude 5, so that pattern is valid with a higher metric. A
+  // lower pattern that reaches the same flips may win in place of
+  // `winner`, in the first batch too. With `second` set, `winner` itself
+  // must win and every other valid pattern of the batch must have a metric above
+  // `beaten`.
+  function automatic bit beaten_llr(input int beaten, input int winner, input bit second,
+                                    output logic [511:0] llr);
+    int           lrp[4];
+    int           diff;
+    int           position;
+    logic [127:0] used;
+    logic [127:0] errors;
+    logic [127:0] residual;
+    logic [127:0] word;
+    syndrome_t    syndrome;
+    correction_t  answer;
+    dec_detail_t  detail;
+    bit           good;
+
+    diff = gray_code(beaten) ^ gray_code(winner);
+    llr = '0;
+    if ($countones(diff) < 2 || batch_of(beaten) != batch_of(winner)) begin
+      return 1'b0;
+    end
+
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      used = '0;
+      errors = '0;
+      residual = '0;
+      pick_lrps(lrp, used);
+      for (int b = 0; b < 4; b++) begin
+        errors[lrp[b]] = 1'((gray_code(winner) >> b) & 1);
+        residual[lrp[b]] = 1'((diff >> b) & 1);
+      end
+      for (int n = $countones(diff); n < 4; n++) begin
+        do begin
+          position = $urandom_range(126, 0);
+        end while (used[position]);
+        used[position] = 1'b1;
+        errors[position] = 1'b1;
+        residual[position] = 1'b1;
+      end
+      syndrome = syndromes(residual);
+      answer = solve_errors(syndrome.s1, syndrome.s3);
+      if (answer.fail || answer.count != 2'd2) begin
+        continue;
+      end
+
+      word = encode(random_info());
+      llr = plain_llr(word ^ errors, 7);
+      if (used[answer.position[0]] || used[answer.position[1]]) begin
+        continue;
+      end
+      for (int i = 0; i < 128; i++) begin
+        llr = set_magnitude(llr, i, lrp_member(lrp, i) ? 1 : used[i] ? 2 : $urandom_range(7, 6));
+      end
+      for (int k = 0; k < 2; k++) begin
+        llr = set_magnitude(llr, int'(answer.position[k]), 5);
+      end
+
+      detail = decode_detail(llr, MODE_CHASE, U);
+      good = detail.pattern_valid[beaten] && detail.pattern_valid[winner] && !detail.result.fail &&
+             detail.result.data == word && detail.pattern_metric[beaten] > detail.pattern_metric[winner];
+      if (good && second) begin
+        good = int'(detail.winner) == winner;
+        for (int j = batch_of(winner) * U; j < (batch_of(winner) + 1) * U; j++) begin
+          if (j != beaten && j != winner && detail.pattern_valid[j] &&
+              detail.pattern_metric[j] <= detail.pattern_metric[beaten]) begin
+            good = 1'b0;
+          end
+        end
+      end
+      if (good) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit lrp_member(input int lrp[4], input int position);
+    foreach (lrp[b]) begin
+      if (lrp[b] == position) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Pattern 0 decodes to the neighbour at distance six, and pattern 2
+  // finds the sent word with metric 0.
+  localparam int NEIGHBOUR[6] = '{11, 33, 49, 55, 77, 106};
+
+  function automatic logic [511:0] neighbour_llr(input logic [127:0] word);
+    logic [511:0] llr;
+    llr = plain_llr(word, 7);
+    for (int n = 0; n < 4; n++) begin
+      llr = set_magnitude(flip(llr, NEIGHBOUR[n]), NEIGHBOUR[n], 0);
+    end
+    return llr;
+  endfunction
+
+  function automatic void check_neighbour_case();
+    logic [127:0] weight_six;
+    logic [127:0] word;
+    dec_detail_t  detail;
+    weight_six = '0;
+    foreach (NEIGHBOUR[n]) begin
+      weight_six[NEIGHBOUR[n]] = 1'b1;
+    end
+    if (syndromes(weight_six) != '0) begin
+      fail("bench: the weight-6 neighbour is not a codeword");
+    end
+    word = encode(REVIEW_INFO);
+    detail = decode_detail(neighbour_llr(word), MODE_CHASE, U);
+    if (!detail.pattern_valid[0] || detail.pattern_metric[0] != 6'd14 || detail.winner != 4'd2 ||
+        detail.metric != 6'd0 || detail.result.data != word) begin
+      fail("model: the weight-6 neighbour case does not decode as planned");
+    end
+  endfunction
+
+  int beaten_pairs = 0;
+  int beaten_second = 0;
+
+  // One word for every pair of patterns in a batch that differ in at
+  // least two LRPs. Two valid patterns that differ in one LRP always
+  // reach the same codeword, so no such word exists for them.
+  function automatic void beaten_words(ref logic [511:0] words[$]);
+    logic [511:0] llr;
+    bit           found;
+    words.push_back(neighbour_llr(encode(random_info())));
+    for (int beaten = 0; beaten < 2 * U; beaten++) begin
+      for (int winner = beaten + 1; winner < 2 * U; winner++) begin
+        if (batch_of(beaten) != batch_of(winner) ||
+            $countones(gray_code(beaten) ^ gray_code(winner)) < 2) begin
+          continue;
+        end
+        found = 1'b0;
+        if ($countones(gray_code(beaten) ^ gray_code(winner)) == 2) begin
+          found = beaten_llr(beaten, winner, 1'b1, llr);
+          beaten_second += int'(found);
+        end
+        if (!found) begin
+          found = beaten_llr(beaten, winner, 1'b0, llr);
+        end
+        if (!found) begin
+          fail($sformatf("bench: no word where pattern %0d is valid and beaten by pattern %0d", beaten, winner));
+          continue;
+        end
+        words.push_back(llr);
+        beaten_pairs++;
+      end
+    end
+  endfunction
+
+  // LRPs spread over the groups of a quarter
+
+  // Rank r of the four LRPs lies in group (order >> 2r) & 3 of the
+  // quarter, which covers every count that one group list can put ahead
+  // of an entry. Errors on all four LRPs and two more at magnitude 4 leave
+  // pattern 10 as the only way back to the sent word, so a wrong LRP
+  // changes the result.
+  function automatic bit lrp_order_llr(input int order, input int quarter, output logic [511:0] llr);
+    int           group[4];
+    int           position[4];
+    int           magnitude[4];
+    logic [7:0]   taken;
+    logic [127:0] word;
+    logic [127:0] errors;
+    int           spare;
+    int           local_position;
+    dec_detail_t  detail;
+
+    for (int r = 0; r < 4; r++) begin
+      group[r] = (order >> (2 * r)) & 3;
+    end
+
+    // Positions rise with rank inside a group
+    for (int g = 0; g < 4; g++) begin
+      int count;
+      count = 0;
+      taken = '0;
+      for (int r = 0; r < 4; r++) begin
+        count += int'(group[r] == g);
+      end
+      for (int n = 0; n < count; n++) begin
+        do begin
+          local_position = $urandom_range(7, 0);
+        end while (taken[local_position]);
+        taken[local_position] = 1'b1;
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (group[r] == g) begin
+          for (int i = 0; i < 8; i++) begin
+            if (taken[i]) begin
+              taken[i] = 1'b0;
+              position[r] = 32 * quarter + 8 * g + i;
+              break;
+            end
+          end
+        end
+      end
+    end
+
+    // A tie is allowed only where the index order agrees with the rank
+    magnitude[0] = 0;
+    for (int r = 1; r < 4; r++) begin
+      magnitude[r] = magnitude[r-1] + ((position[r] > position[r-1] && $urandom_range(1, 0) == 0) ? 0 : 1);
+    end
+
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      word = encode(random_info());
+      errors = '0;
+      for (int r = 0; r < 4; r++) begin
+        errors[position[r]] = 1'b1;
+      end
+      for (int n = 0; n < 2; n++) begin
+        do begin
+          spare = $urandom_range(127, 0);
+        end while (errors[spare]);
+        errors[spare] = 1'b1;
+      end
+      llr = plain_llr(word ^ errors, 7);
+      for (int i = 0; i < 128; i++) begin
+        llr = set_magnitude(llr, i, errors[i] ? 4 : $urandom_range(7, 5));
+      end
+      for (int r = 0; r < 4; r++) begin
+        llr = set_magnitude(llr, position[r], magnitude[r]);
+      end
+      detail = decode_detail(llr, MODE_CHASE, U);
+      if (!detail.result.fail && detail.result.data == word && gray_code(int'(detail.winner)) == 15) begin
+        for (int r = 0; r < 4; r++) begin
+          if (int'(detail.lrp[r]) != position[r]) begin
+            fail($sformatf("bench: LRP %0d of order %h is %0d, planned %0d", r, order, detail.lrp[r], position[r]));
+          end
+        end
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_review();
     logic [1:0]    modes[3];
     logic [511:0]  cases[6];
+    logic [511:0]  beaten[$];
     logic [127:0]  word;
     int            flips;
     logic [2047:0] llr;
@@ -1356,6 +1652,20 @@ module sdfec_tb;
         end
         send_cycle(llr, 1'b0);
         send_cycle(llr, 1'b1);
+      end
+    end
+
+    // Valid patterns beaten in their batch, each word on every lane in
+    // both deal phases
+    set_mode(MODE_CHASE);
+    beaten_words(beaten);
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int base = 0; base < beaten.size(); base += 4) begin
+        for (int k = 0; k < 4; k++) begin
+          llr[512*k +: 512] = beaten[(base + (k + turn) % 4) % beaten.size()];
+        end
+        send_cycle(llr, 1'b0);
+        send_cycle(llr, 1'b0);
       end
     end
     wait_quiet();
@@ -1836,6 +2146,10 @@ module sdfec_tb;
     end
     $display("summary bypass: %0d words; LRP ties %0d; first word after %0d, pm_ready after %0d clk_pm cycles",
              tally_flips[2][0], tally_lrp_ties, first_word_worst - 1, ready_worst);
+    if (beaten_pairs != 0) begin
+      $display("summary beaten patterns: %0d pairs, %0d of them with the beaten pattern second in its batch",
+               beaten_pairs, beaten_second);
+    end
     if (errors != 0) begin
       $display("%0d mismatches", errors);
       $display("BENCH FAIL");
