@@ -12,11 +12,24 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Cells and macros at their LEF sizes
+# Cells and macros at their LEF sizes. A flip-flop counts as the scan
+# cell that replaces it after the floorplan, and a reset flip-flop with
+# its scan multiplexer, so that the starting utilization includes scan.
+proc master_area {master dbu} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set db  [ord::get_db]
+set mux [master_area [$db findMaster AO22x1_ASAP7_75t_L] $dbu]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set name   [$master getName]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  } elseif {[string match DFFASRHQN* $name]} {
+    set area [expr {$area + $mux}]
+  }
+  set area [expr {$area + [master_area $master $dbu]}]
 }
 
 # Core at the starting utilization, rounded up to whole sites and rows

@@ -133,7 +133,71 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+set block [ord::get_db_block]
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+puts "Unconnected supply pins: $unconnected"
+
+# Macros: placed, inside the core, clear of each other
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+}
+set illegal 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  if {![$macro isPlaced] || !$inside} {
+    incr illegal
+    puts "Illegal macro [$macro getName]: placed [$macro isPlaced], inside the core $inside"
+  }
+  foreach other $macros {
+    if {[$other getName] <= [$macro getName]} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      incr illegal
+      puts "Illegal macro [$macro getName]: overlaps [$other getName]"
+    }
+  }
+}
+puts "Macros: [llength $macros], illegal: $illegal"
+check_placement -verbose
+
+# Constraints: every object that the SDC names exists. Read last, since
+# a second read of the constraints would change the timing above.
+with_output_to_variable sdc_text { read_sdc $::env(SDC_FILE) }
+set unmatched [regexp -all -nocase -line {not found|matches nothing|no such} $sdc_text]
+puts "Constraints that match nothing: $unmatched"
+if {$unmatched} {
+  puts $sdc_text
+}
+
 puts "Unconstrained endpoints: $unconstrained"
 if {$unconstrained} {
   utl::error FLW 941 "$unconstrained endpoints are unconstrained, see $out/check_setup.txt"
+}
+if {$unconnected} {
+  utl::error FLW 942 "$unconnected supply pins are not on a supply net"
+}
+if {$illegal} {
+  utl::error FLW 943 "$illegal macro placements are illegal"
+}
+if {$unmatched} {
+  utl::error FLW 944 "$unmatched constraints match nothing in $::env(SDC_FILE)"
 }

@@ -130,3 +130,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "Scan: chain $chain holds [llength $order] flip-flops"
 }
 puts "Scan: $removed tie cells of the scan outputs removed"
+
+# The new port buffers join the supply nets
+global_connect
