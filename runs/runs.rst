@@ -87,3 +87,14 @@ um2 (macros aside). A dash means the stage had no such figure.
      - 0
      - 3,450
      - r03_partition_signoff.rst
+   * - P5
+     - chase_dec
+     - d430c50
+     - sign-off, SIGNOFF PASS
+     - 0 (+69.7)
+     - 0
+     - +3.8
+     - --
+     - 0
+     - 3,442
+     - r05_partition_outline.rst

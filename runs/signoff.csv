@@ -1,15 +1,15 @@
 name,figure,value
 chase_dec,bench_codewords_per_cycle,4
 chase_dec,bench_latency_cycles,20
-chase_dec,cell_area_um2,3449.74
-chase_dec,core_area_um2,8034.98
-chase_dec,die_area_um2,8498.97
+chase_dec,cell_area_um2,3442.4
+chase_dec,core_area_um2,8565.75
+chase_dec,die_area_um2,9044.56
 chase_dec,excepted_endpoints,0
 chase_dec,exceptions,2
-chase_dec,hold_slack_ns,0.007237
+chase_dec,hold_slack_ns,0.003793
 chase_dec,period_ns,1
-chase_dec,power_mw,43.8117
-chase_dec,setup_slack_ns,0.056809
+chase_dec,power_mw,43.7572
+chase_dec,setup_slack_ns,0.069711
 chase_dec,synth_cells,21880
 chase_dec,timed_endpoints,14616
-chase_dec,wire_length_um,173946
+chase_dec,wire_length_um,171275
