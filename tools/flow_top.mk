@@ -3,61 +3,74 @@
 # Top level: partition views, floorplan and placement
 # ----------------------------------------------------------------------
 
-TOP_DIR  = $(BUILD_DIR)/sdfec
-TOP_VIEW_DIR = $(TOP_DIR)/views
+TOP_DIR = $(BUILD_DIR)/sdfec
 
 # ======================================================================
 # Partition views
 # ======================================================================
 
-# The views are written from the partition's placed database until its
-# routed one exists (PARTITION_STAGE is one of floorplan, placed, cts,
-# groute, routed and final). Views from the floorplan have the outline
-# and pins, but their arcs have no wires.
+# The top is built on the views of the routed partition, which its own
+# flow writes (views-chase_dec). The top's targets never rebuild them:
+# run them with -o on the partition's files, as in TOP_KEEP_PARTITION.
+PARTITION_VIEW_DIR   ?= $(BUILD_DIR)/chase_dec/views
+PARTITION_VIEW_FILES  = $(PARTITION_VIEW_DIR)/chase_dec.lef \
+                        $(foreach corner,slow fast,$(PARTITION_VIEW_DIR)/chase_dec_$(corner).lib)
+PARTITION_GDS         = $(PARTITION_VIEW_DIR)/chase_dec.gds
+export PARTITION_VIEW_DIR
+
+TOP_KEEP_PARTITION = $(foreach file,synth/chase_dec.v floorplan.odb placed.odb cts.odb groute.odb routed.odb \
+                       final.odb views/chase_dec.lef,-o $(BUILD_DIR)/chase_dec/$(file))
+
+# Early views, before the partition is routed: written from one of its
+# saved stages into build/sdfec/views, and used with
+# PARTITION_VIEW_DIR=$(BUILD_DIR)/sdfec/views. Views from the floorplan
+# have the outline and pins, but their arcs have no wires.
 PARTITION_STAGE ?= placed
-TOP_VIEW_SOURCE      = $(BUILD_DIR)/chase_dec/$(PARTITION_STAGE).odb
-TOP_VIEW_SCRIPTS     = flow/sdfec/partition_lef.tcl flow/sdfec/partition_timing.tcl
-TOP_VIEW_CORNERS     = slow fast
-TOP_VIEW_FILES       = $(TOP_VIEW_DIR)/chase_dec.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/chase_dec_$(corner).lib)
+EARLY_VIEW_DIR     = $(TOP_DIR)/views
+EARLY_VIEW_SOURCE  = $(BUILD_DIR)/chase_dec/$(PARTITION_STAGE).odb
+EARLY_VIEW_SCRIPTS = flow/sdfec/partition_lef.tcl flow/sdfec/partition_timing.tcl
+EARLY_VIEW_CORNERS = slow fast
+EARLY_VIEW_FILES   = $(EARLY_VIEW_DIR)/chase_dec.lef $(foreach corner,$(EARLY_VIEW_CORNERS),$(EARLY_VIEW_DIR)/chase_dec_$(corner).lib)
 
 # The partition's own flow settings, with a work folder of the top's
 top_view_run = $(call flow_make,chase_dec) WORK_HOME=$(BUILD_DIR)/top_flow/chase_dec \
   run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-$(TOP_VIEW_DIR)/views.stamp: $(TOP_VIEW_SOURCE) FORCE
-	$(call stamp,$< $(TOP_VIEW_SCRIPTS) constraints/chase_dec_func.sdc flow/common.mk flow/chase_dec/config.mk,$(TOOL_VERSIONS) $(TOP_VIEW_CORNERS) $(PARTITION_STAGE))
+$(EARLY_VIEW_DIR)/views.stamp: $(EARLY_VIEW_SOURCE) FORCE
+	$(call stamp,$< $(EARLY_VIEW_SCRIPTS) constraints/chase_dec_func.sdc flow/common.mk flow/chase_dec/config.mk,$(TOOL_VERSIONS) $(EARLY_VIEW_CORNERS) $(PARTITION_STAGE))
 
 # Each corner is written in a session of its own, from the partition's
-# constraints without their driving cells, which would otherwise add the
-# driver's delay on the clock port to every arc of the view.
-$(TOP_VIEW_FILES) &: $(TOP_VIEW_DIR)/views.stamp
-	@mkdir -p $(TOP_VIEW_DIR)
-	grep -v '^ *set_driving_cell' constraints/chase_dec_func.sdc > $(TOP_VIEW_DIR)/chase_dec_views.sdc
-	VIEW_DATABASE=$(TOP_VIEW_SOURCE) VIEW_DIR=$(TOP_VIEW_DIR) \
-	  $(call top_view_run,flow/sdfec/partition_lef.tcl,partition_lef) > $(TOP_VIEW_DIR)/partition_lef.log 2>&1 \
-	  || { tail -20 $(TOP_VIEW_DIR)/partition_lef.log; exit 1; }
-	$(foreach corner,$(TOP_VIEW_CORNERS), \
-	  VIEW_DATABASE=$(TOP_VIEW_SOURCE) VIEW_STAGE=$(PARTITION_STAGE) VIEW_DIR=$(TOP_VIEW_DIR) \
-	    VIEW_SDC=$(TOP_VIEW_DIR)/chase_dec_views.sdc VIEW_CORNER=$(corner) \
-	    $(call top_view_run,flow/sdfec/partition_timing.tcl,partition_timing_$(corner)) > $(TOP_VIEW_DIR)/partition_timing_$(corner).log 2>&1 \
-	    || { tail -20 $(TOP_VIEW_DIR)/partition_timing_$(corner).log; exit 1; };)
-	@grep -h '^Views:' $(TOP_VIEW_DIR)/partition_timing_*.log
-	@ls $(TOP_VIEW_FILES) > /dev/null
+# constraints without their driving cells and derates. The driving cell
+# would add the driver's delay on the clock port to every arc, and the
+# top derates the partition's arcs itself.
+$(EARLY_VIEW_FILES) &: $(EARLY_VIEW_DIR)/views.stamp
+	@mkdir -p $(EARLY_VIEW_DIR)
+	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' constraints/chase_dec_func.sdc > $(EARLY_VIEW_DIR)/chase_dec_views.sdc
+	VIEW_DATABASE=$(EARLY_VIEW_SOURCE) VIEW_DIR=$(EARLY_VIEW_DIR) \
+	  $(call top_view_run,flow/sdfec/partition_lef.tcl,partition_lef) > $(EARLY_VIEW_DIR)/partition_lef.log 2>&1 \
+	  || { tail -20 $(EARLY_VIEW_DIR)/partition_lef.log; exit 1; }
+	$(foreach corner,$(EARLY_VIEW_CORNERS), \
+	  VIEW_DATABASE=$(EARLY_VIEW_SOURCE) VIEW_STAGE=$(PARTITION_STAGE) VIEW_DIR=$(EARLY_VIEW_DIR) \
+	    VIEW_SDC=$(EARLY_VIEW_DIR)/chase_dec_views.sdc VIEW_CORNER=$(corner) \
+	    $(call top_view_run,flow/sdfec/partition_timing.tcl,partition_timing_$(corner)) > $(EARLY_VIEW_DIR)/partition_timing_$(corner).log 2>&1 \
+	    || { tail -20 $(EARLY_VIEW_DIR)/partition_timing_$(corner).log; exit 1; };)
+	@grep -h '^Views:' $(EARLY_VIEW_DIR)/partition_timing_*.log
+	@ls $(EARLY_VIEW_FILES) > /dev/null
 
 .PHONY: partition-views-sdfec
-partition-views-sdfec: $(TOP_VIEW_FILES)
+partition-views-sdfec: $(EARLY_VIEW_FILES)
 
 # ======================================================================
 # Floorplan
 # ======================================================================
 
-TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/sdfec.v $(TOP_VIEW_FILES) \
+TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) \
   flow/sdfec/config.mk flow/sdfec/flow.sdc constraints/sdfec_func.sdc flow/common.mk \
   flow/sdfec/plan.tcl flow/sdfec/outline.tcl flow/sdfec/pins.tcl flow/sdfec/partitions.tcl \
   flow/sdfec/post_floorplan.tcl flow/sdfec/strips.tcl flow/sdfec/pdn.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/save_views.tcl tools/flow.mk
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/sdfec.v $(TOP_VIEW_FILES) FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES) $(PROJECT_DONT_USE))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
@@ -71,8 +84,12 @@ floorplan-sdfec: $(TOP_DIR)/floorplan.odb
 # Placement
 # ======================================================================
 
+TOP_PLACE_SCRIPTS = flow/sdfec/post_global_place.tcl flow/sdfec/lift_regions.tcl flow/sdfec/repair_place.tcl \
+                    flow/scripts/top_scan_stitch.tcl flow/scripts/top_scan_enable.tcl \
+                    flow/scripts/top_port_buffers.tcl
+
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$< flow/sdfec/place.mk flow/sdfec/lift_regions.tcl flow/sdfec/repair_place.tcl,$(TOOL_VERSIONS) $(NUM_CORES))
+	$(call stamp,$< flow/sdfec/place.mk $(TOP_PLACE_SCRIPTS),$(TOOL_VERSIONS) $(NUM_CORES))
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call place,sdfec)
@@ -97,3 +114,122 @@ $(TOP_DIR)/reports/place.ok: $(TOP_DIR)/report.stamp
 
 .PHONY: place-sdfec
 place-sdfec: $(TOP_DIR)/reports/place.ok
+
+# ======================================================================
+# Tool settings of the top
+# ======================================================================
+
+# The router's own repair buffers nets against crosstalk, which no limit
+# asks for. On the partitions' inputs and the wires over them it filled
+# a top with buffers until global route overflowed, so it is off here.
+TOP_TARGETS = $(TOP_DIR)/placed.odb $(TOP_DIR)/cts.odb $(TOP_DIR)/groute.odb $(TOP_DIR)/routed.odb $(TOP_DIR)/final.odb
+$(TOP_TARGETS): export PNR_AIM_PARTS = -noise_cures 0
+
+# top_report RESULT WIRES NAME: timing, clock tree and cells of a saved
+# stage in build/sdfec/reports
+define top_report
+	@mkdir -p $(TOP_DIR)/reports
+	REPORT_DIR=$(TOP_DIR)/reports REPORT_STAGE=$(1) REPORT_WIRES=$(2) REPORT_NAME=$(3) \
+	  $(call flow_run,sdfec,flow/scripts/top_report_stage.tcl) > $(TOP_DIR)/reports/$(3)_report.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/reports/$(3)_report.log; exit 1; }
+	@cat $(TOP_DIR)/reports/$(3)_summary.txt
+endef
+
+TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts_repair.tcl \
+                  flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS)
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
+	$(call stamp,$< $(TOP_CTS_SCRIPTS) tools/flow_top.mk,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(call flow_make,sdfec) clean_cts > /dev/null
+	$(call restore_stage,sdfec,placed,3_place)
+	$(call flow_make,sdfec) do-cts
+	$(call save_stage,sdfec,4_cts,cts)
+	$(call top_report,4_cts,placement,cts)
+
+.PHONY: cts-sdfec
+cts-sdfec: $(TOP_DIR)/cts.odb
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk $(TOP_REPORT_SCRIPTS)
+
+# Global route, judged with its congestion picture before the detailed
+# route starts
+$(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$< $(TOP_ROUTE_SCRIPTS) tools/flow_top.mk,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp
+	$(call flow_make,sdfec) clean_route > /dev/null
+	$(call restore_stage,sdfec,cts,4_cts)
+	$(call flow_make,sdfec) do-5_1_grt
+	$(call save_stage,sdfec,5_1_grt,groute)
+	$(call top_report,5_1_grt,global_routing,groute)
+
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/groute.odb flow/scripts/congestion.tcl
+	PICTURE_DEF=$(TOP_DIR)/groute.def PICTURE_PNG=$@ \
+	  $(call gui_run,sdfec,flow/scripts/congestion.tcl) > $(TOP_DIR)/reports/congestion_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/reports/congestion_picture.log; exit 1; }
+
+$(TOP_DIR)/routed.stamp: $(TOP_DIR)/groute.odb FORCE
+	$(call stamp,$< $(TOP_ROUTE_SCRIPTS) tools/flow_top.mk,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/routed.stamp
+	rm -f $(call flow_results,sdfec)/5_2_* $(call flow_results,sdfec)/5_3_* $(call flow_results,sdfec)/5_route.*
+	$(call restore_stage,sdfec,groute,5_1_grt)
+	$(call flow_make,sdfec) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_stage,sdfec,5_route,routed)
+	$(call top_report,5_route,extraction,routed)
+
+.PHONY: groute-sdfec route-sdfec
+groute-sdfec: $(TOP_DIR)/groute.odb $(TOP_DIR)/congestion.png
+route-sdfec: $(TOP_DIR)/routed.odb
+
+# ======================================================================
+# Final layout
+# ======================================================================
+
+# Extraction, final database, netlist, and the GDS merged with the
+# partition's
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb $(PARTITION_GDS) FORCE
+	$(call stamp,$< $(PARTITION_GDS) $(TOP_ROUTE_SCRIPTS) flow/sdfec/final.mk tools/flow_top.mk,$(TOOL_VERSIONS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call flow_make,sdfec) clean_finish > /dev/null
+	$(call restore_stage,sdfec,routed,5_route)
+	$(call flow_make,sdfec) do-finish do-gds
+	$(call save_stage,sdfec,6_final,final)
+	cp $(call flow_results,sdfec)/6_final.gds $(TOP_DIR)/final.gds
+	cp $(call flow_results,sdfec)/6_final.spef $(TOP_DIR)/final.spef
+	cp $(call flow_results,sdfec)/6_final.v $(TOP_DIR)/final.v
+	$(call top_report,6_final,extraction,final)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=$@ \
+	  $(call check_run,sdfec,flow/scripts/picture.tcl) > $(TOP_DIR)/reports/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/reports/final_picture.log; exit 1; }
+
+.PHONY: final-sdfec
+final-sdfec: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# A whole run of the final layout, after the partition's own
+.PHONY: signoff-sdfec early-placed-sdfec
+signoff-sdfec: $(TOP_DIR)/final.odb
+	signoff run signoff/sdfec.toml --out $(TOP_DIR)/signoff
+
+# Constraints and taps of the placed layout
+early-placed-sdfec: $(TOP_DIR)/placed.odb
+	signoff run signoff/sdfec.toml --early $(TOP_DIR)/placed.def --out $(TOP_DIR)/early

@@ -32,9 +32,8 @@ VERILATOR_FLAGS = --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps \
 
 sim-model:
 	mkdir -p $(SIM_BUILD)/model
-	verilator $(VERILATOR_FLAGS) --top-module model_tb --Mdir $(SIM_BUILD)/model -o model_tb \
-	  model/fec_model_pkg.sv model/model_tb.sv
-	$(SIM_BUILD)/model/model_tb +seed=$(SIM_SEED)
+	poppy sim model/fec_model_pkg.sv model/model_tb.sv --top model_tb --seed $(SIM_SEED) \
+	  --threads 2 --build-threads 2 --cache $(SIM_BUILD)/model/poppy
 
 # ======================================================================
 # Bench runs, one for each plusargs entry
