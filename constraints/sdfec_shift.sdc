@@ -83,8 +83,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_pm_n}]
 # The shift clocks stay asynchronous to each other. Every crossing
 # enters a two-stage synchronizer, or is snapshot data held stable until
 # a synchronized acknowledge, so each keeps its functional bound and has
-# no hold relation.
+# no hold relation. From clk_pm every crossing ends on a D input that
+# the scan enable deselects, so shift mode has none in that direction.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_pm]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pm] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pm]
-set_false_path -hold -from [get_clocks clk_pm] -to [get_clocks clk_core]

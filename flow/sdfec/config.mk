@@ -13,12 +13,15 @@ include $(PROJECT_FLOW_DIR)/common.mk
 # Partition views
 # ======================================================================
 
-# Abstract and Liberty views of the partition, one view a corner
+# Abstract, Liberty and GDS of the routed partition, one Liberty view a
+# corner. The partition's own GDS holds the SRAMs as empty abstracts.
 export PARTITION_MASTER = chase_dec
-PARTITION_VIEWS        ?= $(BUILD_DIR)/sdfec/views
-export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/chase_dec.lef
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/chase_dec_slow.lib
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/chase_dec_fast.lib
+PARTITION_VIEW_DIR     ?= $(BUILD_DIR)/chase_dec/views
+export ADDITIONAL_LEFS += $(PARTITION_VIEW_DIR)/chase_dec.lef
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEW_DIR)/chase_dec_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEW_DIR)/chase_dec_fast.lib
+export ADDITIONAL_GDS   = $(PARTITION_VIEW_DIR)/chase_dec.gds
+export GDS_ALLOW_EMPTY  = fake.*
 
 # ======================================================================
 # Synthesis
@@ -68,11 +71,11 @@ export TOP_STRIP_NEIGHBOUR_PINS  = 8
 export TOP_STRIP_ROUNDS          = 4
 export TOP_SOUTH_REGION_WIDTH    = 80.0
 
-# Routing layers of the top. Over the partitions only M7 is free.
-export MAX_ROUTING_LAYER = M7
-
 # Taps and power grid
 export TAPCELL_TCL = $(PROJECT_FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL     = $(PROJECT_FLOW_DIR)/sdfec/pdn.tcl
 
 include $(PROJECT_FLOW_DIR)/sdfec/place.mk
+include $(PROJECT_FLOW_DIR)/sdfec/cts.mk
+include $(PROJECT_FLOW_DIR)/sdfec/route.mk
+include $(PROJECT_FLOW_DIR)/sdfec/final.mk

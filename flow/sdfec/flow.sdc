@@ -6,6 +6,8 @@
 source [file join $::env(DESIGN_DIR) .. .. constraints sdfec_func.sdc]
 
 # The layout leaves scan_en free, so that the shift paths get their hold
-# repair with the functional ones. Sign-off holds it in each mode.
+# repair with the functional ones. Sign-off holds it in each mode. Its
+# delay counts from the mean register arrival, as the other ports' do,
+# so that its own tree is not padded for hold against the clock tree.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_input_delay {*}$core 0 [get_ports scan_en]

@@ -6,14 +6,29 @@
 export PLACE_DENSITY = 0.60
 
 # The input and output registers stand at the pins, so the ports need
-# no buffers of their own.
+# no buffers of their own. Inputs that also reach gates get one by
+# their pin after global placement.
 export DONT_BUFFER_PORTS = 1
 
 # Global placement leaves the netlist alone, so that no buffer is made
 # while the strip regions keep free cells out. The regions are lifted
-# before the repair.
+# before the repair, and the scan chains are stitched by location.
 export GPL_KEEP_OVERFLOW     = 0
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sdfec/lift_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/sdfec/post_global_place.tcl
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_BUFFER      = BUFx4_ASAP7_75t_L
+
+# Scan enable tree by level from the leaves: cell, square side in um and
+# most loads of each buffer
+export SCAN_ENABLE_LEVELS = BUFx4_ASAP7_75t_L   12.0 24 \
+                            BUFx12f_ASAP7_75t_L 40.0 9 \
+                            BUFx12f_ASAP7_75t_L 120.0 9
+export SCAN_ENABLE_ROOT   = BUFx16f_ASAP7_75t_L
 
 # Setup repair ahead of detailed placement
 export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/sdfec/repair_place.tcl

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# cts.mk
+# Clock tree settings of the decoder top level
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Tree
+# ======================================================================
+
+# BUFx12 throughout, with clock wires priced on M5. The partitions'
+# clock pins are sinks with their own insertion delay, from the max
+# and min clock tree paths of their timing views, and the tree balances
+# them against the top's registers. The tree is built without regard to
+# the data paths and with a skew bound, because every port register
+# must stay near the mean arrival.
+export CTS_CLOCK_LAYER = M5
+export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60 -no_timing \
+                         -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL     = $(PROJECT_FLOW_DIR)/scripts/top_cts_prepare.tcl
+
+# A clock net that the tree builder leaves without a buffer is given one
+export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+
+# ======================================================================
+# Repair after the tree
+# ======================================================================
+
+# The port budgets count from the mean register arrival, so the
+# constraints are read again once the tree stands, and only then is
+# timing repaired at SS and FF.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_FLOW_DIR)/scripts/top_cts_repair.tcl
+export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/sdfec/flow.sdc
+
+# Setup margin for the kit update, hold margin for flat timing
+export SETUP_SLACK_MARGIN = 40
+export HOLD_SLACK_MARGIN  = 6
+
+# Every in_ bit needs hold cells: its input delay is 0 from the mean
+# register arrival, and the 5% derates alone open about 50 ps at SS
+# between that mean, taken early, and the register, taken late. That is
+# some 4,000 cells, over the repair's default share of new buffers.
+export HOLD_BUFFER_PERCENT = 60
