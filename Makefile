@@ -206,10 +206,73 @@ case-pin-moved: $(BUILD_DIR)/chase_dec/placed.odb
 	  $(call check_run,chase_dec,tests/cases/chase_dec_pin_moved.tcl)
 
 # ======================================================================
+# Sign-off and hand-off
+# ======================================================================
+
+# Both levels from the RTL to GDS, the partition first because the top
+# is built on its views and its sign-off report, then the command on each
+# level and the project's own checks. Every step runs, and the last line
+# counts the failures.
+SIGNOFF_STEPS = final-chase_dec views-chase_dec signoff-chase_dec final-sdfec signoff-sdfec \
+                check-targets-chase_dec check-targets-sdfec scan-sim-chase_dec scan-sim-sdfec \
+                flat-timing checks-fail
+
+.PHONY: signoff handoff
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step TOP_PARTITION_VIEWS=$(BUILD_DIR)/chase_dec/views; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "Failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Views for chip integration: GDS, abstract, timing at each corner,
+# netlist, parasitics and constraints of both levels
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff: final-chase_dec views-chase_dec final-sdfec
+	@mkdir -p $(HANDOFF_DIR)/chase_dec $(HANDOFF_DIR)/sdfec
+	cp $(BUILD_DIR)/chase_dec/final.gds $(BUILD_DIR)/chase_dec/final.v $(BUILD_DIR)/chase_dec/final.spef \
+	   $(BUILD_DIR)/chase_dec/views/chase_dec.lef $(BUILD_DIR)/chase_dec/views/chase_dec_*.lib \
+	   constraints/chase_dec_func.sdc constraints/chase_dec_shift.sdc $(HANDOFF_DIR)/chase_dec/
+	cp $(BUILD_DIR)/sdfec/final.gds $(BUILD_DIR)/sdfec/final.v $(BUILD_DIR)/sdfec/final.spef \
+	   constraints/sdfec_func.sdc constraints/sdfec_shift.sdc $(HANDOFF_DIR)/sdfec/
+	grep -v '^ *set_driving_cell' constraints/sdfec_func.sdc > $(HANDOFF_DIR)/sdfec/sdfec_views.sdc
+	BLOCK_DATABASE=$(BUILD_DIR)/sdfec/final.odb BLOCK_VIEW_DIR=$(HANDOFF_DIR)/sdfec \
+	  $(call flow_run,sdfec,flow/scripts/block_lef.tcl) > $(HANDOFF_DIR)/sdfec/block_lef.log 2>&1
+	$(foreach corner,$(VIEW_CORNERS_PARTITION), \
+	  BLOCK_DATABASE=$(BUILD_DIR)/sdfec/final.odb BLOCK_VIEW_DIR=$(HANDOFF_DIR)/sdfec BLOCK_CORNER=$(corner) \
+	    BLOCK_SDC=$(HANDOFF_DIR)/sdfec/sdfec_views.sdc BLOCK_SPEF=$(BUILD_DIR)/sdfec/final.spef \
+	    $(call flow_run,sdfec,flow/scripts/block_timing.tcl) > $(HANDOFF_DIR)/sdfec/block_timing_$(corner).log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/sdfec/block_timing_$(corner).log; exit 1; };)
+	@ls -l $(HANDOFF_DIR)/chase_dec $(HANDOFF_DIR)/sdfec
+
+# ======================================================================
 # Continuous integration
 # ======================================================================
 
-.PHONY: ci
-ci: place-chase_dec check-floorplan-chase_dec check-floorplan-fails equiv-place-chase_dec early-chase_dec early-sdfec
-	signoff run signoff/chase_dec.toml --only lock,design,bench
-	signoff run signoff/sdfec.toml --only lock,design,bench
+# Each step runs even when an earlier one failed, so that one run shows
+# every failure. Coverage and mutants join the bench from RTL freeze on.
+CI_STEPS = sim-model place-chase_dec check-floorplan-chase_dec check-floorplan-fails \
+           equiv-place-chase_dec early-chase_dec early-sdfec \
+           function-chase_dec function-sdfec
+
+.PHONY: ci function-chase_dec function-sdfec
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "Failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sources, bench, coverage and mutants by the sign-off command, each level
+# in a folder of its own
+function-chase_dec function-sdfec: function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/ci/$*
