@@ -121,7 +121,7 @@ FLAT_CORNERS = slow fast
 flat_libs    = $(if $(filter fast,$(1)),$(subst _SS_nldm,_FF_nldm,$(SYNTH_LIBS)),$(SYNTH_LIBS))
 
 # Partition views that the top was built with
-TOP_PARTITION_VIEWS ?= $(BUILD_DIR)/sdfec/views
+TOP_PARTITION_VIEWS ?= $(BUILD_DIR)/chase_dec/views
 
 # flat_run VIEW MODE CORNER: the top on the partition views, or flat
 flat_run = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS='$(call flat_libs,$(3))' \
