@@ -215,7 +215,7 @@ case-pin-moved: $(BUILD_DIR)/chase_dec/placed.odb
 # counts the failures.
 SIGNOFF_STEPS = final-chase_dec views-chase_dec signoff-chase_dec final-sdfec signoff-sdfec \
                 check-targets-chase_dec check-targets-sdfec scan-sim-chase_dec scan-sim-sdfec \
-                flat-timing checks-fail
+                flat-timing checks-fail sim-xstate
 
 .PHONY: signoff handoff
 signoff:
@@ -249,6 +249,13 @@ handoff: final-chase_dec views-chase_dec final-sdfec
 	    $(call flow_run,sdfec,flow/scripts/block_timing.tcl) > $(HANDOFF_DIR)/sdfec/block_timing_$(corner).log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/sdfec/block_timing_$(corner).log; exit 1; };)
 	@ls -l $(HANDOFF_DIR)/chase_dec $(HANDOFF_DIR)/sdfec
+
+# The README's picture of the routed top, about 650 pixels wide
+.PHONY: doc-picture
+doc-picture: $(BUILD_DIR)/sdfec/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/sdfec/final.def PICTURE_PNG=$(CURDIR)/doc/sdfec_layout.png \
+	  PICTURE_RESOLUTION=0.6 $(call check_run,sdfec,flow/scripts/picture.tcl) > $(BUILD_DIR)/sdfec/reports/doc_picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/sdfec/reports/doc_picture.log; exit 1; }
 
 # ======================================================================
 # Continuous integration

@@ -42,7 +42,11 @@ set area [list [expr {max([lindex $area 0], 0)}] [expr {max([lindex $area 1], 0)
 gui::set_heatmap Routing rebuild
 gui::set_heatmap Routing ShowLegend 1
 gui::dump_heatmap Routing [file rootname $::env(PICTURE_PNG)].csv
-save_image -area $area -resolution 0.05 \
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $area -resolution $resolution \
   -display_option {{Nets/Signal} false} \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
