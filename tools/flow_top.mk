@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # flow_top.mk
-# Top level: partition views, floorplan and placement
+# Top level: partition views, layout stages and sign-off
 # ----------------------------------------------------------------------
 
 TOP_DIR = $(BUILD_DIR)/sdfec
@@ -10,16 +10,13 @@ TOP_DIR = $(BUILD_DIR)/sdfec
 # ======================================================================
 
 # The top is built on the views of the routed partition, which its own
-# flow writes (views-chase_dec). The top's targets never rebuild them:
-# run them with -o on the partition's files, as in TOP_KEEP_PARTITION.
+# flow writes (views-chase_dec). The top's stamps hash them but do not
+# depend on them, so that no top target rebuilds the partition.
 PARTITION_VIEW_DIR   ?= $(BUILD_DIR)/chase_dec/views
 PARTITION_VIEW_FILES  = $(PARTITION_VIEW_DIR)/chase_dec.lef \
                         $(foreach corner,slow fast,$(PARTITION_VIEW_DIR)/chase_dec_$(corner).lib)
 PARTITION_GDS         = $(PARTITION_VIEW_DIR)/chase_dec.gds
 export PARTITION_VIEW_DIR
-
-TOP_KEEP_PARTITION = $(foreach file,synth/chase_dec.v floorplan.odb placed.odb cts.odb groute.odb routed.odb \
-                       final.odb views/chase_dec.lef,-o $(BUILD_DIR)/chase_dec/$(file))
 
 # Early views, before the partition is routed: written from one of its
 # saved stages into build/sdfec/views, and used with
@@ -70,7 +67,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) \
   flow/sdfec/post_floorplan.tcl flow/sdfec/strips.tcl flow/sdfec/pdn.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/save_views.tcl tools/flow.mk
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/sdfec.v FORCE
 	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES) $(PROJECT_DONT_USE))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
@@ -200,7 +197,7 @@ route-sdfec: $(TOP_DIR)/routed.odb
 
 # Extraction, final database, netlist, and the GDS merged with the
 # partition's
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb $(PARTITION_GDS) FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb FORCE
 	$(call stamp,$< $(PARTITION_GDS) $(TOP_ROUTE_SCRIPTS) flow/sdfec/final.mk tools/flow_top.mk,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
