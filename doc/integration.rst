@@ -27,14 +27,13 @@ input budget (section 5) assumes that they sit next door.
 2. Outline and layers
 =====================
 
-The following table gives the block's outline and layers. The outline is an
-estimate until it is fixed at RTL freeze from the synthesized areas, at
-exactly 1.4 wide to 1 tall.
+The following table gives the block's outline and layers. The outline was fixed at RTL
+freeze from the synthesized areas, at exactly 1.4 wide to 1 tall.
 
 ====================  ===================================================================
 Item                  Value
 ====================  ===================================================================
-outline               about 397.6 by 284 um, 0.113 mm2 (estimate)
+outline               390.852 by 279.180 um, 0.1091 mm2
 signal routing        M1 to M7 over the whole outline
 power                 M8 and M9 mesh over the whole outline, VDD and VSS
 supply pins           M9 straps of the mesh, given in the LEF
@@ -174,8 +173,9 @@ The block is full scan, with nine chains of one clock each. Chains 0 to 7 run
 on ``clk_core`` and chain 8 on ``clk_pm``. They shift at 100 MHz with
 ``scan_en`` at 1 and both clocks at 10.0 ns. ``scan_en`` must be 0 in
 functional operation. Every chain inverts at each flip-flop, so a chain's
-output is its input inverted once for every flip-flop on it. The chain lengths
-are set at the first synthesis.
+output is its input inverted once for every flip-flop on it. Chains 0 to 7
+hold 4,276, 4,117, 4,115, 4,110, 4,276, 4,116, 4,114 and 4,110 flip-flops,
+and chain 8 holds 112.
 
 8. Hand-off views
 =================

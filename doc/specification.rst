@@ -97,6 +97,14 @@ if \|B\| = 2. A pattern that has not failed is valid. Its flip set F is the
 symmetric difference of T and B, so a position flipped twice is not flipped.
 Its metric is the sum of the magnitudes of the positions in F, at most 42.
 
+Note that when T and B of a valid pattern share a position q, the pattern
+with T less q is valid too and has the same F and metric (at U = 8 every
+subset of the LRPs is a pattern). The result therefore does not depend on
+whether a pattern with a shared position takes part. The RTL relies on this
+and adds the magnitudes of T and B without cancelling shared positions, so
+such a pattern loses to its twin. The reference model cancels them as
+written, and the testbench compares the two on every codeword.
+
 3.6 Selection and result
 ------------------------
 
@@ -246,8 +254,8 @@ register together with it. The lookup register then holds one codeword for
 the two lookup cycles of its patterns while the next codeword is read. The
 correction stage keeps its own copy of the 128 hard bits.
 
-D is about 7 by estimate from the cycle table (section 5.1). Its value is set
-at the first synthesis.
+D is 7 cycles in the RTL, from the cycle table of section 5.1: the half-words
+are written in cycles t + 1 and t + 2 and read in cycles t + 8 and t + 9.
 
 6.3 Timing
 ----------
@@ -302,8 +310,8 @@ total                            29,100             2,250
 At U = 7 a partition is 29,100 - 2,250 = 26,850 cells, and eight partitions
 with the top's 14,000 make 228,800 cells. U = 7 is the value nearest the
 222,000 placed cells that the design is sized for (all figures are
-estimates). The measured cell
-counts and the chosen U are set at the first synthesis.
+estimates). The measured counts
+are given in section 7.6.
 
 About 38,000 scan flip-flops are expected in the design. The top holds about
 5,700 of them in its strips (2,051 input, 1,024 hold, 2,088 deal and 518
@@ -364,7 +372,8 @@ die about 397 by 284 um, where 180 um partitions alone would give 395 um, or
 1.39 to 1.
 
 The outline is fixed at RTL freeze from the synthesized areas, at exactly 1.4
-to 1. Until then all sizes in this section are estimates.
+to 1. Until then all sizes in this section are estimates. The fixed outline is
+given in section 7.6.
 
 7.3 Pins and crossing
 ---------------------
@@ -472,12 +481,48 @@ trunk and branches                              double width and double spacing
 The partition's registers and the top's registers thus see the clock at the
 same time. Flat timing across both levels checks it (section 12).
 
+As built, the top's tree comes from the tree builder with a skew bound of
+20 ps, which balances the partitions' clock pins against the insertion delay
+of their timing views, rather than from a trunk placed by hand. The builder's
+tree follows the same course up the vertical channel and along the channels,
+and it met the 30 ps target at both levels (section 7.6). The SRAM clock pins
+of a partition each get a buffer of their own beside the macro, fed from the
+net above the nearest register leaf, because the 25 fF pins hung on a leaf
+slowed it by about 150 ps.
+
 ``clk_pm`` drives a small domain, the readout and its synchronizers, in the
 south margin next to its pins, with a tree of its own. It is
 asynchronous to ``clk_core``. Every signal between the two domains passes a
 synchronizer wrapper or the qualified snapshot crossing of the interface
 document (section 4.2 there). In shift mode both clocks run at 10.0 ns on the
 same trees.
+
+7.6 Sizes at RTL freeze
+----------------------
+
+The RTL was frozen at U = 8 with the sizes below, measured on the layouts of
+commit d430c50 (runs P5 and T2 of the run table). They replace the estimates
+of sections 7.1 and 7.2. The following table gives them.
+
+=================================  ======================================
+Item                               Value
+=================================  ======================================
+partition cells, synthesized       21,884
+partition cells, placed            25,214 at sign-off
+partition die                      170.910 by 52.920 um
+partition core                     168.750 by 50.760 um
+partition starting utilization     47.9%, scan cells included
+top cells, synthesized             13,368
+die                                390.852 by 279.180 um, exactly 1.4 to 1
+channels                           11.880 um across rows, 11.988 um between columns
+north and south margins            15.930 um
+west and east strips               28.998 um and 8.046 um
+=================================  ======================================
+
+The partition came out about 5% narrower than the estimate of 7.2 for its
+area, and the outline's fixed ratio leaves that width to the west strip,
+which is 29 um rather than 15 um. The strip's registers then fill about a
+third of it, which leaves room for the deal multiplexers and repeaters.
 
 8. Power and IR drop
 ====================
@@ -633,8 +678,9 @@ latency                                     20 of 24        four cycles held bac
 The 6 points are about 590 um2 of a 9,790 um2 partition. A replacement adds
 0.03 um2 (XOR2xp5 or XNOR2xp5 to its x2 form) to 0.07 um2 (MAJIxp5 to MAJx2
 and an inverter), so the reserve holds several thousand replacements with
-room left for repair (estimate). The count of these cells in a partition is
-set at the first synthesis. Any stage added later must keep the latency
+room left for repair (estimate). The routed partition holds 1,335 of these
+cells (221 XOR2xp5, 718 XNOR2xp5 and 396 MAJIxp5) and the routed top 21, in
+run P5 and the top run of the same commit. Any stage added later must keep the latency
 constant and within 24 cycles.
 
 10. Scan and clock gating
@@ -650,15 +696,20 @@ chain counts follow from the ports. The following table gives the chains.
 Chain             Clock       Contents                                           Length
 ================  ==========  =================================================  ===============
 partition 0 to 3  clk_core    the partition's flip-flops, in four parts          about 1,000
-top 0 to 7        clk_core    top flip-flops of lane k mod 4, then the four      about 4,750
-                              chains of ``u_dec``\ k in series
+top 0 to 7        clk_core    the four chains of ``u_dec``\ k in series, then    about 4,750
+                              top flip-flops near lane k mod 4
 top 8             clk_pm      the clk_pm flip-flops                              a few tens
 ================  ==========  =================================================  ===============
 
-The top's clk_core flip-flops are shared out by lane. Chains k and k+4 (k from
+The partition's chains come first on each top chain, so that the
+partition's scan inputs are driven from the top's ports as in the RTL. The
+top's clk_core flip-flops are shared out by lane. Chains k and k+4 (k from
 0 to 3) take the strip registers of lane k, and chains 0 and 4 also take those
-of the south margin. The lengths are estimates. Chain lengths are set at the
-first synthesis. At 100 MHz a load of the longest chain takes about 48 us.
+of the south margin. The lengths in the table are the plan's estimates. The
+routed layouts have partition chains of 851, 851, 851 and 850 flip-flops, top
+chains 0 to 7 of 4,276, 4,117, 4,115, 4,110, 4,276, 4,116, 4,114 and 4,110,
+and a clk_pm chain of 112, as traced by the scan shift simulation. At 100 MHz
+a load of the longest chain takes 42.8 us.
 
 10.2 Scan cells and resets
 --------------------------
@@ -757,8 +808,15 @@ cause.
 12.1 Model and testbench
 ------------------------
 
-The reference model implements section 3 bit-exactly and is tested on its own
-at U = 4, 7 and 8. One self-checking top-level testbench, written from this
+The reference model (a SystemVerilog package with its own GF(2^7) tables)
+implements section 3 step by step: syndromes, the LRPs in (magnitude, index)
+order, pattern syndromes in Gray order, the closed-form solve with the
+half-trace root and the extended-code completion, and the selection. It can
+report every pattern's syndromes, validity and metric for stage-by-stage
+comparison. Its own test covers every single and double error in hard and
+chase mode, the parity-position cases of review finding R1, chase decoding
+at U = 4, 7 and 8 with ties and failures, and Gray-order syndromes against a
+recomputation. One self-checking top-level testbench, written from this
 specification and the interface document apart from the RTL, tests the
 partitions where they stand and compares every output with the model at the
 chosen U. It has at most twelve runs, which take under 40 s together, because

@@ -98,3 +98,36 @@ um2 (macros aside). A dash means the stage had no such figure.
      - 0
      - 3,442
      - r05_partition_outline.rst
+   * - T2
+     - sdfec
+     - 52e0f20
+     - sign-off, partition P4 views
+     - 0 (+114.9)
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,111
+     - r06_top_signoff.rst
+   * - T3
+     - sdfec
+     - d430c50
+     - sign-off, partition P5 views
+     - 0 (+79.2)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,967
+     - r06_top_signoff.rst
+   * - F1
+     - both
+     - d430c50
+     - flat timing of T3 with P5
+     - 0 (+63.8)
+     - 0
+     - -3.0
+     - --
+     - --
+     - --
+     - r06_top_signoff.rst

@@ -28,13 +28,12 @@ print(f"# design {report['name']}, commit {sys.argv[2]}")
 print(f"verdict {report['verdict']}")
 print()
 for name, check in report["checks"].items():
-    failed = [item for item in check.get("items", []) if item.get("status") == "fail"]
+    failed = [item for item in check.get("items", []) if item.get("status") in ("fail", "error")]
     print(f"{check['status']:5s} {name}")
     for item in failed:
-        print(f"        fail {item['name']}: {item.get('text', '')}")
+        print(f"        {item['status']} {item['name']}: {item.get('text', '')}")
 print()
 figures = report["figures"]
 for name in FIGURES:
-    if name not in figures:
-        sys.exit(f"figure {name} missing from the report")
-    print(f"{name:28s} {figures[name]}")
+    value = figures.get(name, "not in the report")
+    print(f"{name:28s} {value}")
