@@ -55,7 +55,8 @@ verdict                            FAIL (power, ir)         FAIL (power, ir)
 =================================  =======================  =======================
 
 Both runs failed only on power and ir, which stop on the locked entry below.
-With that entry's two rows in signoff/pending the verdict is SIGNOFF OPEN.
+A rerun of those two checks with their rows in signoff/pending showed both
+as OPEN, so a whole run with the rows in place ends SIGNOFF OPEN, not PASS.
 An excerpt of the T3 report is in excerpts/sdfec_signoff.txt.
 
 Flat timing (run F1) read the top of T3 with all eight partitions of P5 by
