@@ -498,7 +498,7 @@ document (section 4.2 there). In shift mode both clocks run at 10.0 ns on the
 same trees.
 
 7.6 Sizes at RTL freeze
-----------------------
+-----------------------
 
 The RTL was frozen at U = 8 with the sizes below, measured on the layouts of
 commit d430c50 (runs P5 and T2 of the run table). They replace the estimates

@@ -3,9 +3,9 @@
 .. Top floorplan and global placement runs
 .. ----------------------------------------------------------------------
 
-======================================
+=======================================
 R02. Top floorplan and global placement
-======================================
+=======================================
 
 The top was placed around partition views from the partition's floorplan and
 then its placement, in five runs that each changed one thing (run T1 of the

@@ -3,9 +3,9 @@
 .. Partition clock tree, routing and sign-off
 .. ----------------------------------------------------------------------
 
-===========================================
+=============================================
 R03. Partition clock tree, route and sign-off
-===========================================
+=============================================
 
 The partition was taken from placement through the clock tree, hold repair,
 global and detailed routing within M1 to M6, fill and GDS, and the sign-off

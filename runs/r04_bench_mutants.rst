@@ -3,9 +3,9 @@
 .. Testbench coverage and surviving mutants
 .. ----------------------------------------------------------------------
 
-==========================================
+=============================================
 R04. Testbench coverage and surviving mutants
-==========================================
+=============================================
 
 The sign-off command's bench, coverage and mutant checks were run at both
 levels after the bench gained two kinds of directed word (commit bbd4b9a):

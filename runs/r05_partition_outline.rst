@@ -3,9 +3,9 @@
 .. Partition outline sized with its scan cells
 .. ----------------------------------------------------------------------
 
-==============================================
+================================================
 R05. Partition outline sized with its scan cells
-==============================================
+================================================
 
 The project's target check read the partition's floorplan of run P4 at 51.8%
 starting utilization against the specification's 48%. The outline had been

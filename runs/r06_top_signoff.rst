@@ -3,9 +3,9 @@
 .. Top scan, clock tree, routing and sign-off
 .. ----------------------------------------------------------------------
 
-===========================================
+=============================================
 R06. Top scan, clock tree, route and sign-off
-===========================================
+=============================================
 
 The top was taken from placement through scan stitching, the clock tree,
 hold repair and routing within M1 to M7 to a GDS merged with the partition's,

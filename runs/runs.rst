@@ -131,3 +131,14 @@ um2 (macros aside). A dash means the stage had no such figure.
      - --
      - --
      - r06_top_signoff.rst
+   * - C1
+     - both
+     - bbd4b9a
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r04_bench_mutants.rst
