@@ -28,3 +28,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze from 48% starting utilization: 170.910 by 52.920 um
+[[goal]]
+figure = "die_area_um2"
+min = 9044.0
+max = 9045.1

@@ -14,9 +14,6 @@ ir_drop_pct = 2.0                  # the top's share of 3% per rail
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_64x64 = 2.0
-
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
@@ -64,3 +61,15 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: 390.852 by 279.180 um, 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 109117.5
+max = 109118.6
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.399
+max = 1.401
