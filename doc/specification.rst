@@ -274,9 +274,9 @@ The macro requires 50 ps of hold on every timed input at every corner. At FF
 the path from a register next to the macro to its pin is much shorter than
 that, so each timed input needs three to five hold buffers. With 78 timed
 inputs on each of four macros this comes to about 1,200 cells a partition
-(estimate), placed in the SRAM column (section 7.4) and counted in section
-7.1. Hold is repaired at
-SS and FF together, so that the buffers do not cost setup at SS.
+(estimate), placed in the SRAM column (section 7.4) and counted in section 7.1.
+Hold is repaired at SS and FF together, so that the buffers do not cost setup
+at SS.
 
 The macros' clock pins are served by the register tree of the column, not by
 a tree of their own, to avoid skew between macros and registers that would

@@ -117,12 +117,64 @@ foreach name [lrange [split $annotation \n] 1 end] {
 verdict [expr {![llength $missing]}] ${label}_parasitics \
   "[llength $missing] loaded drivers without parasitics [join [lrange $missing 0 2] {, }]" "none"
 
-# Constraints of the mode. With a built tree the port budgets count from
-# the mean register arrival, which in the flat view is over both levels.
+# ======================================================================
+# Constraints
+# ======================================================================
+
+# The top's port budgets count from the mean arrival at the top's own
+# registers, as in the top's sign-off, where the partitions are macros
+# and no sink of the mean. Flat, the partitions' registers would join
+# that mean and move every port budget by their difference, so the
+# mode's constraints are read with this reference in its place.
+proc top_mean_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set prefixes [lmap partition [get_cells -filter "ref_name == chase_dec" *] { string cat [get_full_name $partition] / }]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} { set inside 1; break }
+    }
+    set cell [get_cells -of_objects $pin]
+    if {$inside || [get_property $cell is_macro]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} continue
+    dict set arrivals $name [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {![dict size $arrivals]} {
+    error "top_mean_arrival: no register of the top on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $arrivals { lindex $entry 1 }]] / [dict size $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {name entry} $arrivals { list $name [expr {abs([lindex $entry 1] - $mean)}] }]] 0 0]
+  puts [format "Flat timing: %s budgets from the mean of %d top registers, %.1f ps, at %s" \
+    $clock [dict size $arrivals] $mean $nearest]
+  return [list -clock $clock -reference_pin [lindex [dict get $arrivals $nearest] 0]]
+}
+
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLAT_SDC)
+if {$view eq "flat" && $::env(FLAT_CLOCKS) eq "propagated"} {
+  set sdc_file [open $::env(FLAT_SDC)]
+  set sdc [read $sdc_file]
+  close $sdc_file
+  if {![regsub -all {\[at_mean_arrival } $sdc {[top_mean_arrival } sdc]} {
+    verdict 0 ${label}_budgets "no at_mean_arrival in [file tail $::env(FLAT_SDC)]" "budgets from the top's registers"
+    finish
+  }
+  set flat_sdc [file join [file dirname $::env(FLAT_RESULTS)] ${label}.sdc]
+  set sdc_file [open $flat_sdc w]
+  puts -nonewline $sdc_file $sdc
+  close $sdc_file
+  read_sdc $flat_sdc
+} else {
+  read_sdc $::env(FLAT_SDC)
+}
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
@@ -167,6 +219,26 @@ if {[info exists ::env(FLAT_RESULTS)]} {
   set file [open $::env(FLAT_RESULTS) w]
   puts $file $results
   close $file
+}
+
+# Paths across the partitions' edges, to compare the views with flat
+set edges [dict create in {} out {}]
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  dict lappend edges in  {*}[get_pins -quiet $name/cw_*]
+  dict lappend edges out {*}[get_pins -quiet $name/dec_*]
+}
+foreach {side pins} $edges {
+  if {![llength $pins]} {
+    verdict 0 ${label}_edge_$side "no partition pins found" "pins of chase_dec"
+    continue
+  }
+  foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} continue
+    puts [format "Flat timing: %s_edge_%s_%s worst %.1f ps, %s to %s" $label $side $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 
 # Worst paths for the record
