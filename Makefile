@@ -32,12 +32,13 @@ FORCE:
 # has a stamp that holds a hash of its input files and settings, and the
 # stamp is rewritten, and its date moved, only when that hash changes.
 # The thread count is no input: runs with other counts in the same build
-# folder would otherwise redo each other's stages.
+# folder would otherwise redo each other's stages. Sign-off steps that run
+# side by side can hash the same stamp, so each hash has a file of its own.
 # stamp FILES SETTINGS
 define stamp
 	@mkdir -p $(@D)
-	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "Inputs of $(@F) changed"; fi
 endef
 
 # ======================================================================
@@ -164,7 +165,7 @@ $(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.odb flow/scripts/picture.tc
 
 # A whole sign-off run of the final layout
 signoff-$(1): $(BUILD_DIR)/$(1)/final.odb
-	signoff run signoff/$(1).toml --out $(BUILD_DIR)/$(1)/signoff
+	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) --out $(BUILD_DIR)/$(1)/signoff
 
 # Constraints and taps of the placed layout, by the sign-off command
 early-$(1): $(BUILD_DIR)/$(1)/placed.odb
@@ -209,46 +210,148 @@ case-pin-moved: $(BUILD_DIR)/chase_dec/placed.odb
 # Sign-off and hand-off
 # ======================================================================
 
-# Both levels from the RTL to GDS, the partition first because the top
-# is built on its views and its sign-off report, then the command on each
-# level and the project's own checks. Every step runs, and the last line
-# counts the failures.
-SIGNOFF_STEPS = final-chase_dec views-chase_dec signoff-chase_dec final-sdfec signoff-sdfec \
-                check-targets-chase_dec check-targets-sdfec scan-sim-chase_dec scan-sim-sdfec \
-                flat-timing checks-fail sim-xstate
+# Both levels from the RTL to GDS, frozen and after the kit update, the
+# command on each, and the project's own checks. A step starts once the
+# steps that it needs have ended, so that independent steps run side by
+# side. Every step runs even where one before it failed, each with a log
+# of its own, and the last line counts the failures.
+STEP_DIR = $(BUILD_DIR)/steps
+
+SIGNOFF_FROZEN = final-chase_dec views-chase_dec final-sdfec signoff-chase_dec signoff-sdfec
+CHECKS_FROZEN  = check-targets-chase_dec check-targets-sdfec scan-sim-chase_dec scan-sim-sdfec \
+                 flat-timing checks-fail sim-xstate
+SIGNOFF_ECO    = kit-update eco-chase_dec views-chase_dec_eco eco-sdfec equiv-eco-chase_dec equiv-eco-sdfec \
+                 signoff-chase_dec_eco signoff-sdfec_eco
+CHECKS_ECO     = check-barred-chase_dec_eco check-barred-sdfec_eco check-macros-chase_dec_eco \
+                 check-macros-sdfec_eco check-targets-chase_dec_eco check-targets-sdfec_eco \
+                 scan-sim-chase_dec_eco scan-sim-sdfec_eco flat-timing-eco
+SIGNOFF_STEPS  = $(SIGNOFF_FROZEN) $(CHECKS_FROZEN) $(SIGNOFF_ECO) $(CHECKS_ECO) handoff
+
+# Order of the steps
+step = $(STEP_DIR)/$(1).done
+$(call step,views-chase_dec):        $(call step,final-chase_dec)
+$(call step,final-sdfec):            $(call step,views-chase_dec)
+$(call step,signoff-chase_dec):      $(call step,final-chase_dec)
+$(call step,signoff-sdfec):          $(call step,final-sdfec) $(call step,signoff-chase_dec)
+$(call step,eco-chase_dec):          $(call step,final-chase_dec) $(call step,kit-update)
+$(call step,views-chase_dec_eco):    $(call step,eco-chase_dec)
+$(call step,eco-sdfec):              $(call step,final-sdfec) $(call step,views-chase_dec_eco)
+$(call step,equiv-eco-chase_dec):    $(call step,eco-chase_dec)
+$(call step,equiv-eco-sdfec):        $(call step,eco-sdfec) $(call step,equiv-eco-chase_dec)
+$(call step,signoff-chase_dec_eco):  $(call step,views-chase_dec_eco) $(call step,signoff-chase_dec)
+$(call step,signoff-sdfec_eco):      $(call step,eco-sdfec) $(call step,signoff-chase_dec_eco)
+$(call step,handoff):                $(foreach name,$(filter signoff-%,$(SIGNOFF_FROZEN) $(SIGNOFF_ECO)),$(call step,$(name)))
+
+# Own checks one after the other, once their level is built
+$(call step,$(firstword $(CHECKS_FROZEN))): $(call step,final-sdfec)
+$(call step,$(firstword $(CHECKS_ECO))):    $(call step,eco-sdfec)
+$(foreach list,CHECKS_FROZEN CHECKS_ECO,$(foreach index,$(wordlist 2,$(words $($(list))),$(shell seq $(words $($(list))))), \
+  $(eval $(call step,$(word $(index),$($(list)))): $(call step,$(word $(shell expr $(index) - 1),$($(list)))))))
+
+$(STEP_DIR)/%.done:
+	@mkdir -p $(@D)
+	@echo "==== $* started at $$(date -u +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* SIGNOFF_RECORD=--record \
+	    > $(STEP_DIR)/$*.log 2>&1; then echo passed > $@; else echo failed > $@; fi
+	@{ echo "==== $* $$(cat $@) at $$(date -u +%H:%M:%S), log in $(STEP_DIR)/$*.log"; \
+	   grep -E '^(SIGNOFF|PASS|FAIL|Verdict|Failed|Flat timing: flat|Targets|Scan shift|Barred|Macros)' $(STEP_DIR)/$*.log | tail -n 40; } | sed 's/^/  /'
 
 .PHONY: signoff handoff
 signoff:
-	@passed=0; failed=0; failures=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step TOP_PARTITION_VIEWS=$(BUILD_DIR)/chase_dec/views; then \
-	    passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "Failed steps:$$failures"; \
+	@rm -rf $(STEP_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name)))
+	@failures="$$(for name in $(SIGNOFF_STEPS); do grep -q passed $(STEP_DIR)/$$name.done || echo $$name; done)"; \
+	passed=$$(grep -l passed $(STEP_DIR)/*.done | wc -l); failed=$$(echo $$failures | wc -w); \
+	[ -z "$$failures" ] || echo "Failed steps: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Views for chip integration: GDS, abstract, timing at each corner,
-# netlist, parasitics and constraints of both levels
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-handoff: final-chase_dec views-chase_dec final-sdfec
-	@mkdir -p $(HANDOFF_DIR)/chase_dec $(HANDOFF_DIR)/sdfec
-	cp $(BUILD_DIR)/chase_dec/final.gds $(BUILD_DIR)/chase_dec/final.v $(BUILD_DIR)/chase_dec/final.spef \
-	   $(BUILD_DIR)/chase_dec/views/chase_dec.lef $(BUILD_DIR)/chase_dec/views/chase_dec_*.lib \
-	   constraints/chase_dec_func.sdc constraints/chase_dec_shift.sdc $(HANDOFF_DIR)/chase_dec/
-	cp $(BUILD_DIR)/sdfec/final.gds $(BUILD_DIR)/sdfec/final.v $(BUILD_DIR)/sdfec/final.spef \
-	   constraints/sdfec_func.sdc constraints/sdfec_shift.sdc $(HANDOFF_DIR)/sdfec/
-	grep -v '^ *set_driving_cell' constraints/sdfec_func.sdc > $(HANDOFF_DIR)/sdfec/sdfec_views.sdc
-	BLOCK_DATABASE=$(BUILD_DIR)/sdfec/final.odb BLOCK_VIEW_DIR=$(HANDOFF_DIR)/sdfec \
-	  $(call flow_run,sdfec,flow/scripts/block_lef.tcl) > $(HANDOFF_DIR)/sdfec/block_lef.log 2>&1
+# Steps side by side: the layout steps take NUM_CORES each
+SIGNOFF_JOBS ?= 4
+
+# ======================================================================
+# Own checks after the kit update
+# ======================================================================
+
+# The ECO layouts laid out as a frozen build: floorplan and synthesis
+# from the frozen level, final files and views from the ECO, so that the
+# own checks read them as they read the frozen ones
+ECO_VIEW   = $(BUILD_DIR)/eco_view
+ECO_CHECKS = $(BUILD_DIR)/checks_eco
+ECO_FILES  = final.def final.v final.spef final.odb final.sdc views
+
+define eco_view
+	@rm -rf $(ECO_VIEW)/$(1) && mkdir -p $(ECO_VIEW)/$(1)
+	@ln -s $(BUILD_DIR)/$(1)/synth $(BUILD_DIR)/$(1)/floorplan.def $(ECO_VIEW)/$(1)/
+	@for file in $(ECO_FILES); do [ ! -e $(BUILD_DIR)/$(1)_eco/$$file ] || ln -s $(BUILD_DIR)/$(1)_eco/$$file $(ECO_VIEW)/$(1)/; done
+endef
+
+eco_check = $(MAKE) --no-print-directory $(1) BUILD_DIR=$(ECO_VIEW) CHECK_DIR=$(ECO_CHECKS) CHECK_STAGE=final \
+  TOP_PARTITION_VIEWS=$(ECO_VIEW)/chase_dec/views
+
+.PHONY: check-targets-chase_dec_eco check-targets-sdfec_eco scan-sim-chase_dec_eco scan-sim-sdfec_eco flat-timing-eco
+check-targets-chase_dec_eco check-targets-sdfec_eco: check-targets-%_eco:
+	$(call eco_view,$*)
+	@$(call eco_check,check-targets-$*)
+
+scan-sim-chase_dec_eco scan-sim-sdfec_eco: scan-sim-%_eco:
+	$(call eco_view,chase_dec)
+	$(call eco_view,$*)
+	@$(call eco_check,scan-sim-$*)
+
+flat-timing-eco:
+	$(call eco_view,chase_dec)
+	$(call eco_view,sdfec)
+	@$(call eco_check,flat-timing)
+
+# ======================================================================
+# Hand-off
+# ======================================================================
+
+# For each level, frozen and after the kit update: GDS, abstract,
+# Liberty at SS, TT and FF, netlist, the sign-off run's parasitics at
+# each corner, the constraints of each mode, the pin order, and a
+# manifest of the files
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = SS:slow TT:typical FF:fast
+
+# handoff_level LEVEL BUILD OUT: one level's files from build/BUILD
+define handoff_level
+	@rm -rf $(3) && mkdir -p $(3)
+	cp $(BUILD_DIR)/$(2)/final.gds $(3)/$(1).gds
+	cp $(BUILD_DIR)/$(2)/final.v $(3)/$(1).v
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3)/
+	$(if $(wildcard flow/$(1)/pin_order.*),cp $(wildcard flow/$(1)/pin_order.*) $(3)/)
+	$(foreach pair,$(HANDOFF_CORNERS),cp $(BUILD_DIR)/$(2)/signoff/parasitics/$(word 1,$(subst :, ,$(pair))).spef \
+	  $(3)/$(1)_$(word 2,$(subst :, ,$(pair))).spef &&) true
+endef
+
+# top_views BUILD OUT: abstract and Liberty of the routed top, each corner
+# in a session of its own, from constraints without driving cells
+define top_views
+	grep -v '^ *set_driving_cell' constraints/sdfec_func.sdc > $(2)/views.sdc
+	BLOCK_DATABASE=$(BUILD_DIR)/$(1)/final.odb BLOCK_VIEW_DIR=$(2) \
+	  $(call flow_run,sdfec,flow/scripts/block_lef.tcl) > $(2)/block_lef.log 2>&1 \
+	  || { tail -20 $(2)/block_lef.log; exit 1; }
 	$(foreach corner,$(VIEW_CORNERS_PARTITION), \
-	  BLOCK_DATABASE=$(BUILD_DIR)/sdfec/final.odb BLOCK_VIEW_DIR=$(HANDOFF_DIR)/sdfec BLOCK_CORNER=$(corner) \
-	    BLOCK_SDC=$(HANDOFF_DIR)/sdfec/sdfec_views.sdc BLOCK_SPEF=$(BUILD_DIR)/sdfec/final.spef \
-	    $(call flow_run,sdfec,flow/scripts/block_timing.tcl) > $(HANDOFF_DIR)/sdfec/block_timing_$(corner).log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/sdfec/block_timing_$(corner).log; exit 1; };)
-	@ls -l $(HANDOFF_DIR)/chase_dec $(HANDOFF_DIR)/sdfec
+	  BLOCK_DATABASE=$(BUILD_DIR)/$(1)/final.odb BLOCK_VIEW_DIR=$(2) BLOCK_CORNER=$(corner) \
+	    BLOCK_SDC=$(2)/views.sdc BLOCK_SPEF=$(BUILD_DIR)/$(1)/final.spef \
+	    $(call flow_run,sdfec,flow/scripts/block_timing.tcl) > $(2)/block_timing_$(corner).log 2>&1 \
+	    || { tail -20 $(2)/block_timing_$(corner).log; exit 1; };)
+	rm -f $(2)/views.sdc $(2)/*.log
+endef
+
+handoff:
+	$(call handoff_level,chase_dec,chase_dec,$(HANDOFF_DIR)/frozen/chase_dec)
+	cp $(BUILD_DIR)/chase_dec/views/chase_dec.lef $(BUILD_DIR)/chase_dec/views/chase_dec_*.lib $(HANDOFF_DIR)/frozen/chase_dec/
+	$(call handoff_level,sdfec,sdfec,$(HANDOFF_DIR)/frozen/sdfec)
+	$(call top_views,sdfec,$(HANDOFF_DIR)/frozen/sdfec)
+	$(call handoff_level,chase_dec,chase_dec_eco,$(HANDOFF_DIR)/eco/chase_dec)
+	cp $(BUILD_DIR)/chase_dec_eco/views/chase_dec.lef $(BUILD_DIR)/chase_dec_eco/views/chase_dec_*.lib $(HANDOFF_DIR)/eco/chase_dec/
+	$(call handoff_level,sdfec,sdfec_eco,$(HANDOFF_DIR)/eco/sdfec)
+	$(call top_views,sdfec_eco,$(HANDOFF_DIR)/eco/sdfec)
+	@for folder in $(HANDOFF_DIR)/*/*; do (cd $$folder && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.sha256); done
+	@cd $(HANDOFF_DIR) && find . -type f | sort | sed 's|^\./||'
 
 # The README's picture of the routed top, about 650 pixels wide
 .PHONY: doc-picture
