@@ -148,7 +148,10 @@ endef
 # block_views LEVEL: abstract, netlist and GDS of the final layout, and
 # Liberty at each corner in a session of its own, from the functional
 # constraints without their driving cells, which would add the driver's
-# delay on the clock port to every arc
+# delay on the clock port to every arc. The model writer leaves the
+# derates out of the delay arcs, which the level above derates, and keeps
+# them in the setup and hold arcs, which it does not, so each derate
+# counts once.
 VIEW_CORNERS_PARTITION = slow typical fast
 
 define block_views

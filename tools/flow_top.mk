@@ -37,12 +37,13 @@ $(EARLY_VIEW_DIR)/views.stamp: $(EARLY_VIEW_SOURCE) FORCE
 	$(call stamp,$< $(EARLY_VIEW_SCRIPTS) constraints/chase_dec_func.sdc flow/common.mk flow/chase_dec/config.mk,$(TOOL_VERSIONS) $(EARLY_VIEW_CORNERS) $(PARTITION_STAGE))
 
 # Each corner is written in a session of its own, from the partition's
-# constraints without their driving cells and derates. The driving cell
-# would add the driver's delay on the clock port to every arc, and the
-# top derates the partition's arcs itself.
+# constraints without their driving cells, which would add the driver's
+# delay on the clock port to every arc. The derates stay: the model
+# writer leaves them out of the delay arcs, which the top derates, and
+# keeps them in the setup and hold arcs, which it does not.
 $(EARLY_VIEW_FILES) &: $(EARLY_VIEW_DIR)/views.stamp
 	@mkdir -p $(EARLY_VIEW_DIR)
-	grep -v -e '^ *set_driving_cell' -e '^ *set_timing_derate' constraints/chase_dec_func.sdc > $(EARLY_VIEW_DIR)/chase_dec_views.sdc
+	grep -v '^ *set_driving_cell' constraints/chase_dec_func.sdc > $(EARLY_VIEW_DIR)/chase_dec_views.sdc
 	VIEW_DATABASE=$(EARLY_VIEW_SOURCE) VIEW_DIR=$(EARLY_VIEW_DIR) \
 	  $(call top_view_run,flow/sdfec/partition_lef.tcl,partition_lef) > $(EARLY_VIEW_DIR)/partition_lef.log 2>&1 \
 	  || { tail -20 $(EARLY_VIEW_DIR)/partition_lef.log; exit 1; }
