@@ -18,14 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partition edges and stay in the strips, channels and margins. M7
 # straps run over the whole core under the M8 and M9 mesh, whose M9
 # straps are the supply pins of the block.
+#
+# The mesh carries some 550 mA a rail to the eight partitions. Straps
+# under 1 um wide keep the kit's 0.5 um spacing rather than 1 um, so a
+# 4 um pitch gives each rail a quarter of both layers, and keeps a strap
+# of each rail under its bump columns, which stand 10 um apart.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 0.96  -spacing 1.04  -pitch 4.0  -offset 4.32
+add_pdn_stripe -grid top -layer M9 -width 0.96  -spacing 1.04  -pitch 4.0  -offset 4.32
 
 # The default via arrays from M6 up break the kit's cut spacing, so the
 # cut pitch is set on those layers.
