@@ -17,6 +17,7 @@ sdfec_CLOCKS         := clk_core clk_pm
 
 include flow/dont_use.mk
 include $(sort $(wildcard tools/*.mk))
+include flow/kit.mk
 
 .PHONY: FORCE
 FORCE:
