@@ -70,3 +70,88 @@ check-kit-fails:
 	@left="$$(find $(KIT_CASE_DIR) -type f ! -name kit_update.log)"; \
 	  if [ -n "$$left" ]; then echo "The failed kit update left $$left"; exit 1; fi
 	@echo "Kit update: failed as expected on both cases"
+
+# ======================================================================
+# Checks of the ECO layouts
+# ======================================================================
+
+KIT_BARRED_CELLS = $(foreach vt,$(KIT_VTS),$(foreach cell,$(KIT_BARRED),$(cell)_ASAP7_75t_$(vt)))
+
+# The top's netlist holds the partitions as instances, so the partition's
+# netlist is read with it.
+BARRED_ECO_chase_dec    = $(BUILD_DIR)/chase_dec_eco/final.v
+BARRED_ECO_sdfec        = $(BUILD_DIR)/sdfec_eco/final.v $(BUILD_DIR)/chase_dec_eco/final.v
+BARRED_FROZEN_chase_dec = $(BUILD_DIR)/chase_dec/final.v
+BARRED_FROZEN_sdfec     = $(BUILD_DIR)/sdfec/final.v $(BUILD_DIR)/chase_dec/final.v
+
+MACRO_MASTERS_chase_dec = fakeregfile_64x64
+MACRO_MASTERS_sdfec     = chase_dec
+MACRO_COUNT_chase_dec   = 4
+MACRO_COUNT_sdfec       = 8
+
+# check_barred NETLISTS FROZEN
+check_barred = BARRED_CELLS='$(KIT_BARRED_CELLS)' BARRED_NETLISTS='$(1)' BARRED_FROZEN='$(2)' tclsh scripts/check_barred.tcl
+
+# check_macros LEVEL DEF FROZEN
+check_macros = MACROS_MASTERS='$(MACRO_MASTERS_$(1))' MACROS_COUNT=$(MACRO_COUNT_$(1)) MACROS_ECO=$(2) MACROS_FROZEN=$(3) \
+  tclsh scripts/check_macros.tcl
+
+# The files are read as they stand, and a missing one fails the check
+# rather than starting an ECO run.
+define eco_check_rules
+.PHONY: check-barred-$(1)_eco check-macros-$(1)_eco
+check-barred-$(1)_eco:
+	@$$(call check_barred,$(BARRED_ECO_$(1)),$(BARRED_FROZEN_$(1)))
+
+check-macros-$(1)_eco:
+	@$$(call check_macros,$(1),$(BUILD_DIR)/$(1)_eco/final.def,$(BUILD_DIR)/$(1)/final.def)
+endef
+
+$(foreach level,chase_dec sdfec,$(eval $(call eco_check_rules,$(level))))
+
+# ======================================================================
+# Each check on its bad input
+# ======================================================================
+
+ECO_CASE_DIR = $(BUILD_DIR)/checks/cases/eco
+
+# case_fails NAME LOG COMMAND PATTERN: COMMAND must fail and print a line
+# matching PATTERN
+define case_fails
+	@if $(3) > $(2) 2>&1; then cat $(2); echo "$(1): the check passed its bad input"; exit 1; fi
+	@grep -E '^(PASS|FAIL)' $(2)
+	@grep -E -q '$(strip $(4))' $(2) || { echo "$(1): failed, but no line matches '$(strip $(4))'"; exit 1; }
+	@echo "$(1): failed as expected"
+endef
+
+.PHONY: check-barred-fails check-macros-fails
+check-barred-fails:
+	@rm -rf $(ECO_CASE_DIR)/barred
+	@mkdir -p $(ECO_CASE_DIR)/barred
+	$(call case_fails,Barred cells in a netlist,$(ECO_CASE_DIR)/barred/barred.log, \
+	  $(call check_barred,tests/cases/kit_barred.v,$(BARRED_FROZEN_chase_dec)), \
+	  ^FAIL +barred_cells +cases/kit_barred.v. 4 cells: MAJIxp5_ASAP7_75t_R 1. XNOR2xp5_ASAP7_75t_SL 1$$)
+	$(call case_fails,Statement that is no cell,$(ECO_CASE_DIR)/barred/unparsed.log, \
+	  $(call check_barred,tests/cases/kit_unparsed.v,$(BARRED_FROZEN_chase_dec)), \
+	  ^FAIL +netlist_read +tests/cases/kit_unparsed.v: statement 6 is not understood)
+	$(call case_fails,Missing netlist,$(ECO_CASE_DIR)/barred/missing.log, \
+	  $(call check_barred,$(ECO_CASE_DIR)/barred/none.v,$(BARRED_FROZEN_chase_dec)), \
+	  ^FAIL +netlist_read +no netlist at )
+
+# The bad layouts are made from the frozen partition
+check-macros-fails:
+	@rm -rf $(ECO_CASE_DIR)/macros
+	@mkdir -p $(ECO_CASE_DIR)/macros
+	@$(foreach fault,moved cut,CASE_DEF_IN=$(BUILD_DIR)/chase_dec/final.def CASE_DEF_OUT=$(ECO_CASE_DIR)/macros/$(fault).def \
+	  CASE_MASTER=fakeregfile_64x64 CASE_FAULT=$(fault) tclsh tests/cases/kit_macro_faults.tcl &&) true
+	$(call case_fails,Moved and turned SRAM,$(ECO_CASE_DIR)/macros/moved.log, \
+	  $(call check_macros,chase_dec,$(ECO_CASE_DIR)/macros/moved.def,$(BUILD_DIR)/chase_dec/final.def), \
+	  ^FAIL +macro_place .* FN. frozen .* N$$)
+	@[ $$(grep -c -E '^FAIL +macro_place ' $(ECO_CASE_DIR)/macros/moved.log) -eq 2 ] \
+	  || { echo "Moved and turned SRAM: not exactly two macros failed"; exit 1; }
+	$(call case_fails,Component that does not parse,$(ECO_CASE_DIR)/macros/cut.log, \
+	  $(call check_macros,chase_dec,$(ECO_CASE_DIR)/macros/cut.def,$(BUILD_DIR)/chase_dec/final.def), \
+	  ^FAIL +eco_read .*is not understood)
+	$(call case_fails,Missing layout,$(ECO_CASE_DIR)/macros/missing.log, \
+	  $(call check_macros,chase_dec,$(ECO_CASE_DIR)/macros/none.def,$(BUILD_DIR)/chase_dec/final.def), \
+	  ^FAIL +eco_read +no layout at )
