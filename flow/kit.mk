@@ -155,3 +155,21 @@ check-macros-fails:
 	$(call case_fails,Missing layout,$(ECO_CASE_DIR)/macros/missing.log, \
 	  $(call check_macros,chase_dec,$(ECO_CASE_DIR)/macros/none.def,$(BUILD_DIR)/chase_dec/final.def), \
 	  ^FAIL +eco_read +no layout at )
+
+# ======================================================================
+# Pin order
+# ======================================================================
+
+# The pin order of a level, written once from its frozen floorplan into
+# flow/LEVEL/pin_order.tcl, which the pin scripts read
+define pin_order_rules
+.PHONY: pin-order-$(1)
+pin-order-$(1):
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	PIN_ORDER_DEF=$(BUILD_DIR)/$(1)/floorplan.def PIN_ORDER_OUT=$(CURDIR)/flow/$(1)/pin_order.tcl \
+	  $$(call check_run,$(1),scripts/pin_order.tcl) > $(BUILD_DIR)/$(1)/reports/pin_order.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/reports/pin_order.log; exit 1; }
+	@grep '^Pin order:' $(BUILD_DIR)/$(1)/reports/pin_order.log
+endef
+
+$(foreach level,chase_dec sdfec,$(eval $(call pin_order_rules,$(level))))

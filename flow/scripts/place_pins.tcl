@@ -1,30 +1,12 @@
 # ----------------------------------------------------------------------
 # place_pins.tcl
-# Pins by port name on the die edges
+# Pins on the die edges in the level's pin order
 # ----------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-
-# Ports whose names fit the patterns, buses in bit order
-proc ports_matching {block patterns} {
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        regexp {^([^\[]*)(?:\[(\d+)\])?$} $name -> base index
-        if {$index eq ""} { set index -1 }
-        lappend found [list $base $index $name]
-        break
-      }
-    }
-  }
-  return [lmap entry [lsort -index 0 [lsort -integer -index 1 $found]] { lindex $entry 2 }]
-}
 
 # Tracks of a layer across its preferred direction, within a span
 proc tracks_within {block layer_name low high} {
@@ -61,6 +43,41 @@ proc spread {names tracks} {
   return $places
 }
 
+# Edge, group and order of every signal pin, from the level's pin order.
+# Each pin must also fit the name patterns of its edge, so that an order
+# file that has gone stale stops the floorplan.
+source [file join $::env(DESIGN_DIR) pin_order.tcl]
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    dict set ports [$bterm getName] 0
+  }
+}
+set groups {}
+foreach {edge group name} $pin_order {
+  if {"$edge $group" ni {{west side} {east side} {south clock} {south west} {south east}}} {
+    utl::error FLW 902 "Pins: $name has no known edge and group ($edge $group)"
+  }
+  if {![dict exists $ports $name] || [dict get $ports $name]} {
+    utl::error FLW 903 "Pins: $name of the pin order is no signal port, or is listed twice"
+  }
+  dict set ports $name 1
+  set patterns $::env(PINS_[string toupper $edge])
+  if {[lsearch -exact [lmap pattern $patterns { string match $pattern $name }] 1] < 0} {
+    utl::error FLW 904 "Pins: $name on the $edge edge fits none of $patterns"
+  }
+  dict lappend groups "$edge $group" $name
+}
+set missing [dict keys [dict filter $ports value 0]]
+if {[llength $missing]} {
+  utl::error FLW 905 "Pins: no place in the pin order for [join $missing {, }]"
+}
+
+proc group_pins {groups key} {
+  return [expr {[dict exists $groups $key] ? [dict get $groups $key] : {}}]
+}
+
 set side_layer $::env(PINS_LAYER_SIDE)
 set foot_layer $::env(PINS_LAYER_FOOT)
 set side_size  [pin_size $side_layer $dbu]
@@ -69,8 +86,8 @@ set foot_size  [pin_size $foot_layer $dbu]
 # West and east edges, over the core's height
 set side_tracks [tracks_within $block $side_layer [$core yMin] [$core yMax]]
 set inset [expr {round([lindex $side_size 0] * $dbu / 2)}]
-foreach {edge patterns x} [list west $::env(PINS_WEST) [expr {[$die xMin] + $inset}] east $::env(PINS_EAST) [expr {[$die xMax] - $inset}]] {
-  set names [ports_matching $block $patterns]
+foreach {edge x} [list west [expr {[$die xMin] + $inset}] east [expr {[$die xMax] - $inset}]] {
+  set names [group_pins $groups "$edge side"]
   foreach {name y} [spread $names $side_tracks] {
     place_pin -pin_name $name -layer $side_layer -pin_size $side_size -force_to_die_boundary \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -81,18 +98,22 @@ foreach {edge patterns x} [list west $::env(PINS_WEST) [expr {[$die xMin] + $ins
 # South edge, the clock at the middle and the rest to either side of it
 set foot_tracks [tracks_within $block $foot_layer [$core xMin] [$core xMax]]
 set middle [expr {[llength $foot_tracks] / 2}]
-set clock  $::env(PINS_CLOCK)
+set clock  [group_pins $groups "south clock"]
+if {$clock ne $::env(PINS_CLOCK)} {
+  utl::error FLW 906 "Pins: the pin order puts '$clock' at the clock's place, not $::env(PINS_CLOCK)"
+}
 set foot_y [expr {double([$die yMin]) / $dbu + [lindex $foot_size 1] / 2}]
 place_pin -pin_name $clock -layer $foot_layer -pin_size $foot_size -force_to_die_boundary \
   -location [list [expr {double([lindex $foot_tracks $middle]) / $dbu}] $foot_y]
 
-set names [lsearch -all -inline -not -exact [ports_matching $block $::env(PINS_SOUTH)] $clock]
-set half  [expr {([llength $names] + 1) / 2}]
+set west_names [group_pins $groups "south west"]
+set east_names [group_pins $groups "south east"]
+set names [concat $west_names $east_names]
 set gap   20
-set span  [expr {4 * $half}]
+set span  [expr {4 * max([llength $west_names], [llength $east_names])}]
 set left  [lrange $foot_tracks [expr {$middle - $gap - $span}] [expr {$middle - $gap - 1}]]
 set right [lrange $foot_tracks [expr {$middle + $gap + 1}] [expr {$middle + $gap + $span}]]
-foreach {name x} [concat [spread [lrange $names 0 [expr {$half - 1}]] $left] [spread [lrange $names $half end] $right]] {
+foreach {name x} [concat [spread $west_names $left] [spread $east_names $right]] {
   place_pin -pin_name $name -layer $foot_layer -pin_size $foot_size -force_to_die_boundary \
     -location [list [expr {double($x) / $dbu}] $foot_y]
 }
