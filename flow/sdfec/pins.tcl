@@ -1,29 +1,11 @@
 # ----------------------------------------------------------------------
 # pins.tcl
-# Top pins by lane and edge
+# Top pins by lane and edge in the pin order
 # ----------------------------------------------------------------------
 
 source [file join $::env(DESIGN_DIR) plan.tcl]
 
 set die [$block getDieArea]
-
-# Signal ports whose names fit the patterns, each bus in bit order
-proc ports_matching {block patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set bits {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getSigType] in {POWER GROUND} || ![string match $pattern $name]} continue
-      if {![regexp {\[(\d+)\]$} $name -> index]} {
-        set index -1
-      }
-      lappend bits [list $index $name]
-    }
-    lappend found {*}[lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
-  }
-  return $found
-}
 
 # Track coordinates of a layer across its direction, within low to high
 proc layer_tracks {block layer_name low high} {
@@ -63,6 +45,52 @@ proc place_spread {block names layer_name low high edge} {
   }
 }
 
+# Edge, group and order of every signal pin, from the top's pin order.
+# Each pin must also fit the name patterns of its group, so that an
+# order file that has gone stale stops the floorplan.
+source [file join $::env(DESIGN_DIR) pin_order.tcl]
+
+set group_patterns [dict create \
+  "south clock" $::env(TOP_PINS_CLOCK) \
+  "south west"  $::env(TOP_PINS_SOUTH_WEST) \
+  "south east"  $::env(TOP_PINS_SOUTH_EAST)]
+foreach edge {west east} {
+  dict set group_patterns "$edge middle" $::env(TOP_PINS_[string toupper $edge]_MIDDLE)
+  for {set lane 0} {$lane < $rows} {incr lane} {
+    dict set group_patterns "$edge lane$lane" $::env(TOP_PINS_[string toupper $edge]_LANES)
+  }
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    dict set ports [$bterm getName] 0
+  }
+}
+set groups {}
+foreach {edge group name} $pin_order {
+  if {![dict exists $group_patterns "$edge $group"]} {
+    utl::error FLW 964 "Pins: $name has no known edge and group ($edge $group)"
+  }
+  if {![dict exists $ports $name] || [dict get $ports $name]} {
+    utl::error FLW 965 "Pins: $name of the pin order is no signal port, or is listed twice"
+  }
+  dict set ports $name 1
+  set patterns [dict get $group_patterns "$edge $group"]
+  if {[lsearch -exact [lmap pattern $patterns { string match $pattern $name }] 1] < 0} {
+    utl::error FLW 966 "Pins: $name in $edge $group fits none of $patterns"
+  }
+  dict lappend groups "$edge $group" $name
+}
+set missing [dict keys [dict filter $ports value 0]]
+if {[llength $missing]} {
+  utl::error FLW 967 "Pins: no place in the pin order for [join $missing {, }]"
+}
+
+proc group_pins {groups key} {
+  return [expr {[dict exists $groups $key] ? [dict get $groups $key] : {}}]
+}
+
 set side_layer $::env(TOP_PINS_LAYER_SIDE)
 set foot_layer $::env(TOP_PINS_LAYER_FOOT)
 
@@ -77,29 +105,18 @@ set middle  [expr {([lindex $lanes [expr {$rows / 2 - 1}] 1] + [lindex $lanes [e
 set control [to_dbu $::env(TOP_PINS_CONTROL_SPAN)]
 
 foreach edge {west east} {
-  set buses    $::env(TOP_PINS_[string toupper $edge]_LANES)
-  set controls [ports_matching $block $::env(TOP_PINS_[string toupper $edge]_MIDDLE)]
-
-  set per_lane {}
-  foreach bus $buses {
-    set bits [ports_matching $block [list $bus]]
-    if {[llength $bits] % $rows} {
-      utl::error FLW 962 "Pins: $bus has [llength $bits] bits, not a multiple of $rows lanes"
-    }
-    set width [expr {[llength $bits] / $rows}]
-    for {set lane 0} {$lane < $rows} {incr lane} {
-      dict lappend per_lane $lane {*}[lrange $bits [expr {$lane * $width}] [expr {($lane + 1) * $width - 1}]]
-    }
-  }
-
+  set controls [group_pins $groups "$edge middle"]
+  set lane_pins 0
   for {set lane 0} {$lane < $rows} {incr lane} {
     lassign [lindex $lanes $lane] low high
     if {$lane == $rows / 2 - 1} { set high [expr {$middle - $control / 2}] }
     if {$lane == $rows / 2}     { set low  [expr {$middle + $control / 2}] }
-    place_spread $block [dict get $per_lane $lane] $side_layer $low $high $edge
+    set names [group_pins $groups "$edge lane$lane"]
+    place_spread $block $names $side_layer $low $high $edge
+    incr lane_pins [llength $names]
   }
   place_spread $block $controls $side_layer [expr {$middle - $control / 2 + 1}] [expr {$middle + $control / 2 - 1}] $edge
-  puts "Pins: [llength [concat {*}[dict values $per_lane]]] lane pins and [llength $controls] controls on the $edge edge"
+  puts "Pins: $lane_pins lane pins and [llength $controls] controls on the $edge edge"
 }
 
 # ======================================================================
@@ -110,11 +127,14 @@ foreach edge {west east} {
 # test and core reset pins west of it and the readout pins east of it.
 set clock_x    $middle_x
 set foot_pitch [to_dbu $::env(TOP_PINS_FOOT_PITCH)]
-set clock      [ports_matching $block $::env(TOP_PINS_CLOCK)]
+set clock      [group_pins $groups "south clock"]
+if {[llength $clock] != 1} {
+  utl::error FLW 968 "Pins: the pin order gives [llength $clock] clock pins, not one"
+}
 place_spread $block $clock $foot_layer [expr {$clock_x - $foot_pitch / 2}] [expr {$clock_x + $foot_pitch / 2}] south
 
-set south_west [ports_matching $block $::env(TOP_PINS_SOUTH_WEST)]
-set south_east [ports_matching $block $::env(TOP_PINS_SOUTH_EAST)]
+set south_west [group_pins $groups "south west"]
+set south_east [group_pins $groups "south east"]
 set gap        [expr {$channel_x / 2}]
 place_spread $block $south_west $foot_layer \
   [expr {$clock_x - $gap - [llength $south_west] * $foot_pitch}] [expr {$clock_x - $gap}] south
