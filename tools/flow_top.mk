@@ -64,7 +64,7 @@ partition-views-sdfec: $(EARLY_VIEW_FILES)
 
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) \
   flow/sdfec/config.mk flow/sdfec/flow.sdc constraints/sdfec_func.sdc flow/common.mk \
-  flow/sdfec/plan.tcl flow/sdfec/outline.tcl flow/sdfec/pins.tcl flow/sdfec/partitions.tcl \
+  flow/sdfec/plan.tcl flow/sdfec/outline.tcl flow/sdfec/pins.tcl flow/sdfec/pin_order.tcl flow/sdfec/partitions.tcl \
   flow/sdfec/post_floorplan.tcl flow/sdfec/strips.tcl flow/sdfec/pdn.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/save_views.tcl tools/flow.mk
 
