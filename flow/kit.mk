@@ -119,12 +119,12 @@ ECO_CASE_DIR = $(BUILD_DIR)/checks/cases/eco
 # matching PATTERN
 define case_fails
 	@if $(3) > $(2) 2>&1; then cat $(2); echo "$(1): the check passed its bad input"; exit 1; fi
-	@grep -E '^(PASS|FAIL)' $(2)
+	@grep -E '^(PASS|FAIL|\[ERROR)' $(2) || true
 	@grep -E -q '$(strip $(4))' $(2) || { echo "$(1): failed, but no line matches '$(strip $(4))'"; exit 1; }
 	@echo "$(1): failed as expected"
 endef
 
-.PHONY: check-barred-fails check-macros-fails
+.PHONY: check-barred-fails check-macros-fails check-pin-order-fails
 check-barred-fails:
 	@rm -rf $(ECO_CASE_DIR)/barred
 	@mkdir -p $(ECO_CASE_DIR)/barred
@@ -173,3 +173,13 @@ pin-order-$(1):
 endef
 
 $(foreach level,chase_dec sdfec,$(eval $(call pin_order_rules,$(level))))
+
+# The partition's pin script must refuse an order with cw_valid on the
+# east edge
+check-pin-order-fails: $(BUILD_DIR)/chase_dec/floorplan.odb
+	@rm -rf $(ECO_CASE_DIR)/pins
+	@mkdir -p $(ECO_CASE_DIR)/pins
+	$(call case_fails,Pin order with a moved pin,$(ECO_CASE_DIR)/pins/moved.log, \
+	  CASE_ORDER=$(ECO_CASE_DIR)/pins/pin_order.tcl CASE_DATABASE=$(BUILD_DIR)/chase_dec/floorplan.odb \
+	  $(call flow_run,chase_dec,tests/cases/kit_pin_order_moved.tcl), \
+	  Pins: cw_valid on the east edge fits none of dec_.)

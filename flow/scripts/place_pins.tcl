@@ -46,7 +46,11 @@ proc spread {names tracks} {
 # Edge, group and order of every signal pin, from the level's pin order.
 # Each pin must also fit the name patterns of its edge, so that an order
 # file that has gone stale stops the floorplan.
-source [file join $::env(DESIGN_DIR) pin_order.tcl]
+if {[info exists ::env(PINS_ORDER_FILE)]} {
+  source $::env(PINS_ORDER_FILE)
+} else {
+  source [file join $::env(DESIGN_DIR) pin_order.tcl]
+}
 
 set ports {}
 foreach bterm [$block getBTerms] {
