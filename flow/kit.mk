@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # kit.mk
-# Late kit update and the checks of the ECO
+# Kit update, ECO checks and pin order
 # ----------------------------------------------------------------------
 
 # ======================================================================
@@ -24,12 +24,12 @@ KIT_CELL_LEFS  = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
 KIT_DIR       = $(BUILD_DIR)/kit
 KIT_DONT_USE  = $(KIT_DIR)/dont_use.txt
 KIT_LAYER_RC  = $(KIT_DIR)/layer_rc.tcl
-KIT_RCX_RULES = $(KIT_DIR)/rcx/rcx_patterns.rules
+KIT_RCX_RULES = $(KIT_DIR)/rcx/$(notdir $(KIT_RCX_IN))
 KIT_FILES     = $(KIT_DONT_USE) $(KIT_LAYER_RC) $(KIT_RCX_RULES)
 
 # Read where it is used, so that only a rule that needs the list stops
 # when the update has not been made
-ECO_DONT_USE = $(if $(wildcard $(KIT_DONT_USE)),$(shell grep -v '^#' $(KIT_DONT_USE)),$(error $(KIT_DONT_USE) is missing, run make kit-update))
+ECO_DONT_USE = $(if $(wildcard $(KIT_DONT_USE)),$(shell cat $(KIT_DONT_USE)),$(error $(KIT_DONT_USE) is missing, run make kit-update))
 
 KIT_SETTINGS = $(PROJECT_DONT_USE) | $(KIT_BARRED) | $(KIT_VTS) | $(KIT_CAP_SCALE) | $(KIT_WIRE_CAP_SCALE)
 
