@@ -223,7 +223,7 @@ CHECKS_FROZEN  = check-targets-chase_dec check-targets-sdfec scan-sim-chase_dec 
                  flat-timing checks-fail sim-xstate
 SIGNOFF_ECO    = kit-update eco-chase_dec views-chase_dec_eco eco-sdfec equiv-eco-chase_dec equiv-eco-sdfec \
                  signoff-chase_dec_eco signoff-sdfec_eco
-CHECKS_ECO     = check-barred-chase_dec_eco check-barred-sdfec_eco check-macros-chase_dec_eco \
+CHECKS_ECO     = check-barred-fails check-macros-fails check-barred-chase_dec_eco check-barred-sdfec_eco check-macros-chase_dec_eco \
                  check-macros-sdfec_eco check-targets-chase_dec_eco check-targets-sdfec_eco \
                  scan-sim-chase_dec_eco scan-sim-sdfec_eco flat-timing-eco
 SIGNOFF_STEPS  = $(SIGNOFF_FROZEN) $(CHECKS_FROZEN) $(SIGNOFF_ECO) $(CHECKS_ECO) handoff
@@ -367,7 +367,7 @@ doc-picture: $(BUILD_DIR)/sdfec/final.odb
 
 # Each step runs even when an earlier one failed, so that one run shows
 # every failure. Coverage and mutants join the bench from RTL freeze on.
-CI_STEPS = sim-model place-chase_dec check-floorplan-chase_dec check-floorplan-fails \
+CI_STEPS = sim-model place-chase_dec check-floorplan-chase_dec check-floorplan-fails check-pin-order-fails check-kit-fails \
            equiv-place-chase_dec early-chase_dec early-sdfec \
            function-chase_dec function-sdfec
 

@@ -184,10 +184,3 @@ check-pin-order-fails: $(BUILD_DIR)/chase_dec/floorplan.odb
 	  $(call flow_run,chase_dec,tests/cases/kit_pin_order_moved.tcl), \
 	  Pins: cw_valid on the east edge fits none of dec_.)
 
-# The pin order of each level goes with its databases
-.PHONY: handoff-pin-order
-handoff: handoff-pin-order
-handoff-pin-order:
-	@mkdir -p $(HANDOFF_DIR)/chase_dec $(HANDOFF_DIR)/sdfec
-	cp flow/chase_dec/pin_order.tcl $(HANDOFF_DIR)/chase_dec/chase_dec_pin_order.tcl
-	cp flow/sdfec/pin_order.tcl $(HANDOFF_DIR)/sdfec/sdfec_pin_order.tcl
