@@ -4,13 +4,12 @@
 # ----------------------------------------------------------------------
 
 # scan_en reaches every scan cell, clock gate and reset synchronizer of
-# the top and the eight partitions. Left to the design repair it became
-# chains up to seventeen buffers deep, so it gets a tree by location, one
+# the top and the eight partitions. It gets a tree by location, one
 # level for each entry of SCAN_ENABLE_LEVELS (cell, square side in um,
-# most loads): a buffer for each square of the level below, and a root
-# by the pin. The two lower levels are kept from the repairs, which
-# would take them apart again. The upper nets span up to the die, so
-# the repairs may buffer and size them.
+# most loads): a buffer for each group of the level below in a square,
+# and a root by the pin, so every load is the same number of buffers
+# from the pin. The whole tree is kept from the repairs, which cut its
+# upper nets into chains of up to seventeen buffers when they could.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -46,8 +45,10 @@ proc square_groups {loads side max_loads} {
   return $groups
 }
 
-# One buffer for each group, at the group's centre, driving its members
-proc buffer_groups {block master groups level} {
+# One buffer for each group, at the group's centre, driving its members.
+# Inverters drive nets of the inverted enable.
+proc buffer_groups {master groups level {kind buffer}} {
+  set block [ord::get_db_block]
   set drivers {}
   set index 0
   foreach group $groups {
@@ -60,8 +61,8 @@ proc buffer_groups {block master groups level} {
     }
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
-    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+    set buffer [odb::dbInst_create $block $master "scan_en_${kind}_${level}_$index"]
+    set net [odb::dbNet_create $block [expr {$kind eq "buffer" ? "scan_en_${level}_$index" : "scan_en_n_$index"}]]
     [$buffer findITerm Y] connect $net
     foreach member $group {
       [lindex $member 2] connect $net
@@ -74,7 +75,22 @@ proc buffer_groups {block master groups level} {
   return $drivers
 }
 
+# Loads of the enable, and of its inverse for the reset flip-flops'
+# multiplexers. The single inverter of the inverse goes, and the leaves
+# of those loads are inverters in its place.
 set port_net [[$block findBTerm scan_en] getNet]
+set inverter [$block findInst scan_en_inverter]
+set inverted {}
+if {$inverter ne "NULL" && $inverter ne ""} {
+  set inverse_net [[$inverter findITerm Y] getNet]
+  foreach iterm [$inverse_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend inverted [list {*}[location_of $iterm] $iterm]
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inverter
+  odb::dbNet_destroy $inverse_net
+}
 set loads {}
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -86,8 +102,12 @@ set drivers $loads
 set level 0
 set made {}
 foreach {cell side most} $::env(SCAN_ENABLE_LEVELS) {
-  set drivers [buffer_groups $block [$db findMaster $cell] \
+  set drivers [buffer_groups [$db findMaster $cell] \
     [square_groups $drivers [expr {round($side * $dbu)}] $most] $level]
+  if {!$level && [llength $inverted]} {
+    lappend drivers {*}[buffer_groups [$db findMaster $::env(SCAN_ENABLE_LEAF_INVERTER)] \
+      [square_groups $inverted [expr {round($side * $dbu)}] $most] $level inverter]
+  }
   lappend made [llength $drivers]
   incr level
 }
@@ -105,6 +125,7 @@ foreach driver $drivers {
 $root setLocation [expr {max([$pin_box xMin], [$core xMin])}] [$core yMin]
 $root setPlacementStatus PLACED
 
-set_dont_touch [get_nets {scan_en_0_* scan_en_1_*}]
-set_dont_touch [get_cells {scan_en_buffer_0_* scan_en_buffer_1_*}]
-puts "Scan: scan_en tree of [llength $loads] loads, buffers by level from the leaves [join $made {, }]"
+set buffers [lmap inst [$block getInsts] { expr {[regexp {^scan_en_(buffer|inverter)_} [$inst getName]] || [$inst getName] eq "scan_en_root_buffer" ? [$inst getName] : [continue]} }]
+set_dont_touch $buffers
+set_dont_touch [lmap name $buffers { [[[$block findInst $name] findITerm Y] getNet] getName }]
+puts "Scan: scan_en tree of [llength $loads] loads and [llength $inverted] inverted ones, buffers by level from the leaves [join $made {, }], [expr {[llength $made] + 1}] from the pin to every load"

@@ -27,8 +27,13 @@ export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 # most loads of each buffer
 export SCAN_ENABLE_LEVELS = BUFx4_ASAP7_75t_L   12.0 24 \
                             BUFx12f_ASAP7_75t_L 40.0 9 \
-                            BUFx12f_ASAP7_75t_L 120.0 9
+                            BUFx12f_ASAP7_75t_L 120.0 9 \
+                            BUFx16f_ASAP7_75t_L 400.0 6
 export SCAN_ENABLE_ROOT   = BUFx16f_ASAP7_75t_L
+
+# Leaves of the inverted enable, which selects the scan data of the
+# reset flip-flops
+export SCAN_ENABLE_LEAF_INVERTER = INVx3_ASAP7_75t_L
 
 # Setup repair ahead of detailed placement
 export POST_RESIZE_TCL = $(PROJECT_FLOW_DIR)/sdfec/repair_place.tcl
