@@ -46,6 +46,7 @@ source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join $::env(DESIGN_DIR) .. scripts top_input_hold.tcl]
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose

@@ -39,8 +39,10 @@ export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/sdfec/flow.sdc
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 6
 
-# Every in_ bit needs hold cells: its input delay is 0 from the mean
-# register arrival, and the 5% derates alone open about 50 ps at SS
-# between that mean, taken early, and the register, taken late. That is
-# some 4,000 cells, over the repair's default share of new buffers.
-export HOLD_BUFFER_PERCENT = 60
+# Every in_ bit needs a hold cell: its input delay is 0 from the mean
+# register arrival, and the 5% derates on that arrival open 40 to 60 ps
+# at SS and FF. Each input register gets one delay cell, the smallest of
+# these that meets hold, before the repair, which pads what is left.
+export TOP_INPUT_HOLD_PORTS = in_*
+export TOP_INPUT_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_BUFFER_PERCENT  = 60
