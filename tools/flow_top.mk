@@ -117,6 +117,11 @@ place-sdfec: $(TOP_DIR)/reports/place.ok
 # Tool settings of the top
 # ======================================================================
 
+# The hold repair pads ends that meet the margin narrowly further, by
+# default. At the top that was some 4,000 delay cells a stage over the
+# margin, so it repairs the ends that miss the margin alone.
+export TOP_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # The router's own repair buffers nets against crosstalk, which no limit
 # asks for. On the partitions' inputs and the wires over them it filled
 # a top with buffers until global route overflowed, so it is off here.
@@ -139,7 +144,8 @@ TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl
 # Clock tree
 # ======================================================================
 
-TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts_repair.tcl \
+TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_clock_trunk.tcl \
+                  flow/scripts/top_input_hold.tcl flow/scripts/top_cts_repair.tcl \
                   flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
