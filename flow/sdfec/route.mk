@@ -8,3 +8,6 @@
 # carry the power mesh alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The hold repair after global route takes the top's own options
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/scripts/top_groute_prepare.tcl
