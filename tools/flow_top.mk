@@ -165,7 +165,7 @@ cts-sdfec: $(TOP_DIR)/cts.odb
 # Routing
 # ======================================================================
 
-TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk $(TOP_REPORT_SCRIPTS)
+TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk flow/scripts/top_groute_prepare.tcl $(TOP_REPORT_SCRIPTS)
 
 # Global route, judged with its congestion picture before the detailed
 # route starts
