@@ -71,8 +71,9 @@ to_file $out/${name}_summary.txt {
   puts "Top $::env(REPORT_STAGE), wires by $::env(REPORT_WIRES)"
   foreach corner {slow fast} {
     foreach kind {max min} {
-      set path [lindex [find_timing_paths -path_delay $kind -scenes $corner] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      # One path for each group, the worst of them counts
+      set slacks [lmap path [find_timing_paths -path_delay $kind -scenes $corner] { get_property $path slack }]
+      set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
       puts [format "  %-5s %-5s worst slack %8s ps" $corner [expr {$kind eq "max" ? "setup" : "hold"}] $slack]
     }
   }
