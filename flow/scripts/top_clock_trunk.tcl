@@ -128,8 +128,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Trunk and branches at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk and branches at double spacing. At double width as well, the
+# sign-off extraction found no parasitics on them.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [$net getName]
