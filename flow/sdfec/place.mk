@@ -28,7 +28,7 @@ export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_LEVELS = BUFx4_ASAP7_75t_L   12.0 24 \
                             BUFx12f_ASAP7_75t_L 40.0 9 \
                             BUFx12f_ASAP7_75t_L 120.0 9 \
-                            BUFx16f_ASAP7_75t_L 400.0 6
+                            BUFx24_ASAP7_75t_L  400.0 4
 export SCAN_ENABLE_ROOT   = BUFx16f_ASAP7_75t_L
 
 # Leaves of the inverted enable, which selects the scan data of the
