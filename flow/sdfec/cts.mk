@@ -35,9 +35,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_FLOW_DIR)/scripts/top_cts_repair.tcl
 export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/sdfec/flow.sdc
 
-# Setup margin for the kit update, hold margin for flat timing
+# Setup margin for the kit update. The hold margin is the 6 ps kept for
+# flat timing and the 10 ps that the input registers lost at FF between
+# the repair at global route and the routed top.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 6
+export HOLD_SLACK_MARGIN  = 16
 
 # Every in_ bit needs a hold cell: its input delay is 0 from the mean
 # register arrival, and the 5% derates on that arrival open 40 to 60 ps
