@@ -7,19 +7,16 @@
 # Tree
 # ======================================================================
 
-# The trunk and the row branches are placed by script, and the tree
-# builder works below the branches with BUFx12, with clock wires priced
-# on M5. The partitions' clock pins are sinks of the branches with their
-# own insertion delay, from the max and min clock tree paths of their
-# timing views, and the builder balances them against the top's
-# registers. It builds without regard to the data paths and with a skew
-# bound, because every port register must stay near the mean arrival.
-export TOP_CLOCK_PORT         = clk_core
-export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_CLOCK_LAYER        = M5
-export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60 -no_timing \
-                                -sink_clustering_enable -repair_clock_nets
-export PRE_CTS_TCL            = $(PROJECT_FLOW_DIR)/scripts/top_cts_prepare.tcl
+# BUFx12 throughout, with clock wires priced on M5. The partitions'
+# clock pins are sinks with their own insertion delay, from the max
+# and min clock tree paths of their timing views, and the tree balances
+# them against the top's registers. The tree is built without regard to
+# the data paths and with a skew bound, because every port register
+# must stay near the mean arrival.
+export CTS_CLOCK_LAYER = M5
+export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60 -no_timing \
+                         -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL     = $(PROJECT_FLOW_DIR)/scripts/top_cts_prepare.tcl
 
 # A clock net that the tree builder leaves without a buffer is given one
 export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
@@ -35,9 +32,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_FLOW_DIR)/scripts/top_cts_repair.tcl
 export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/sdfec/flow.sdc
 
-# Setup margin for the kit update. The hold margin is the 6 ps kept for
-# flat timing and the 10 ps that the input registers lost at FF between
-# the repair at global route and the routed top.
+# Setup margin for the kit update. The hold margin keeps the 6 ps for
+# flat timing, the 3 to 8 ps that the routed top lost at FF against its
+# global route, and a little for the difference of sign-off's timing.
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 16
 
