@@ -33,10 +33,10 @@ export POST_CTS_TCL           = $(PROJECT_FLOW_DIR)/scripts/top_cts_repair.tcl
 export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/sdfec/flow.sdc
 
 # Setup margin for the kit update. The hold margin keeps the 6 ps for
-# flat timing, the 3 to 8 ps that the routed top lost at FF against its
-# global route, and a little for the difference of sign-off's timing.
+# flat timing and 4 ps for routing, after which the top read up to 3 ps
+# less hold at FF than at global route.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 16
+export HOLD_SLACK_MARGIN  = 10
 
 # Every in_ bit needs a hold cell: its input delay is 0 from the mean
 # register arrival, and the 5% derates on that arrival open 40 to 60 ps
