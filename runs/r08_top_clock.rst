@@ -100,8 +100,8 @@ its partitions' insertion delay, so the rows came apart. In run T6 row 1
 arrived at 413 to 447 ps at SS and rows 2 and 3 at 356 to 394 ps. The
 partitions' clock pins arrived no earlier than with the builder's own tree,
 and the latency stayed set by the partitions' insertion delay of about
-215 ps at SS. The trunk was taken out again, and the script stands in
-commit 956d6fd. The following table compares the routed tops.
+215 ps at SS. The trunk was taken out again. The following table
+compares the routed tops.
 
 ===================================  ==========  ==========  ==========
 Figure                               T5          T6          T7

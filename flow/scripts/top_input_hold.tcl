@@ -5,9 +5,10 @@
 
 # An in_ bit meets its input register at the pin with a minimum delay of
 # 0 from the mean clock arrival, and the derates on that arrival open a
-# hold gap of some 40 to 60 ps at SS. The repair fills it with chains of
-# the smallest delay cell, so each register is given one delay cell
-# here, sized up until it meets hold at every corner.
+# hold gap of 40 to 60 ps at SS and FF. The repair fills it with chains
+# of the smallest delay cell, so each register is given one delay cell
+# here, sized up until it meets hold at both corners or is the largest.
+# The repair then pads the registers that are still short.
 set block  [ord::get_db_block]
 set margin $::env(HOLD_SLACK_MARGIN)
 set sizes  $::env(TOP_INPUT_HOLD_CELLS)

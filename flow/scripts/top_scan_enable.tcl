@@ -8,8 +8,8 @@
 # level for each entry of SCAN_ENABLE_LEVELS (cell, square side in um,
 # most loads): a buffer for each group of the level below in a square,
 # and a root by the pin, so every load is the same number of buffers
-# from the pin. The whole tree is kept from the repairs, which cut its
-# upper nets into chains of up to seventeen buffers when they could.
+# from the pin. The whole tree is kept from the repairs, which had cut
+# its upper nets into chains.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
