@@ -118,8 +118,8 @@ place-sdfec: $(TOP_DIR)/reports/place.ok
 # ======================================================================
 
 # The hold repair pads ends that meet the margin narrowly further, by
-# default. At the top that was some 4,000 delay cells a stage over the
-# margin, so it repairs the ends that miss the margin alone.
+# default. At the top that was thousands of delay cells a stage beyond
+# the margin, so it repairs the ends that miss the margin alone.
 export TOP_HOLD_REPAIR_ARGS = -hold_missed_only
 
 # The router's own repair buffers nets against crosstalk, which no limit
