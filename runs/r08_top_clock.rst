@@ -148,9 +148,13 @@ shift setup / hold at 10 ns, sign-off    not run             +838.3 / +7.3 ps
 =======================================  ==================  ==================
 
 The sign-off figures of run T8 are from ``signoff run --only timing``, in
-which the parasitics, electrical, corners and slack checks passed in both
-modes at SS, TT and FF. The scan shift simulation of run T8 passed through
-all nine chains, and the project's target check passed on it.
+which all eight checks passed (parasitics, electrical, corners, slack,
+exceptions, clocks, constrained, sdc) in both modes at SS, TT and FF. Its
+clock figures are a latency of 463.5 ps, a clock skew of 31.5 ps, port
+registers within 17.5 ps of the mean and a clock slew of 42.2 ps, where
+run T3 read 407.2, 33.1, 14.7 and 41.4 ps on the earlier partition views.
+The scan shift simulation of run T8 passed through all nine chains, and
+the project's target check passed on it.
 
 The following table gives the hold cells by the end that they serve.
 
