@@ -48,8 +48,9 @@ the input register late. In run T4 at global route the input register of
 At FF the gap is about 0.1 of a latency near 280 ps, with the uncertainty,
 the hold time and the margin on top, about 50 ps in all. The largest delay
 cell of the kit (HB4xp67) gives about 42 ps at FF, so most input registers
-need two cells whatever cell is chosen. The same path in run T8 takes two
-buffers and one HB2xp67 for 47 ps::
+need two cells whatever cell is chosen. In run T8 the input register of
+``in_llr[743]`` needs 47 ps at FF and takes two buffers and one HB2xp67,
+59 ps in all::
 
     260.3 ^ u_merge2.out_fail$_DFF_PP0_/CLK    reference, early
     292.6 ^ u_input.llr_q[743]$_DFF_P_/CLK     capture, late
