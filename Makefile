@@ -18,6 +18,7 @@ sdfec_CLOCKS         := clk_core clk_pm
 include flow/dont_use.mk
 include $(sort $(wildcard tools/*.mk))
 include flow/kit.mk
+include flow/eco.mk
 
 .PHONY: FORCE
 FORCE:
