@@ -18,13 +18,7 @@ set report_dir $::env(ECO_REPORT_DIR)
 file mkdir $report_dir
 
 # Barred cells stay out of every new or resized cell
-set dont_use {}
-set file [open $::env(ECO_DONT_USE)]
-foreach line [split [read $file] "\n"] {
-  set line [string trim $line]
-  if {$line ne "" && ![string match "#*" $line]} { lappend dont_use $line }
-}
-close $file
+set dont_use $::env(ECO_DONT_USE)
 set_dont_use $dont_use
 
 # Every Vt of every barred cell must be on the list
@@ -35,7 +29,7 @@ foreach barred $::env(ECO_BARRED) {
       if {[string match $pattern ${barred}_ASAP7_75t_$vt]} { set listed 1 }
     }
     if {!$listed} {
-      utl::error FLW 1011 "ECO: ${barred}_ASAP7_75t_$vt is missing from $::env(ECO_DONT_USE)"
+      utl::error FLW 1011 "ECO: ${barred}_ASAP7_75t_$vt is missing from the don't-use list"
     }
   }
 }
@@ -231,7 +225,9 @@ foreach inst [$block getInsts] {
 }
 
 # MAJIxp5 has no allowed twin. Each becomes MAJx2 of the same Vt
-# driving an inverter, which keeps its output net and its loads.
+# driving an inverter, which keeps its output net and its loads. The new
+# net must not take the name of an instance: in the SPEF, NAME:Y of such
+# a net reads as one of its own nodes, and the pin is left unannotated.
 set majority 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -252,7 +248,7 @@ foreach inst [$block getInsts] {
 
   set gate     [odb::dbInst_create $block $gate_master     eco_majority_$majority]
   set inverter [odb::dbInst_create $block $inverter_master eco_majority_inverter_$majority]
-  set middle   [odb::dbNet_create $block eco_majority_$majority]
+  set middle   [odb::dbNet_create $block eco_majority_output_$majority]
   dict for {pin net} $inputs {
     [$gate findITerm $pin] connect $net
   }
