@@ -3,9 +3,9 @@
 .. Kit update taken by ECO at both levels
 .. ----------------------------------------------------------------------
 
-==========================================
+===========================================
 R10. Kit update taken by ECO at both levels
-==========================================
+===========================================
 
 The late kit update bars XOR2xp5, XNOR2xp5 and MAJIxp5 in every Vt and
 raises the wire capacitance per unit length by 12% on M1 to M3 and by 8% on
@@ -86,16 +86,18 @@ Both levels met the stage's margins after the swap, so the repair added no
 buffer and resized no cell. The 40 ps of setup slack that the frozen design
 kept for the update were not needed. The frozen partition's own sign-off
 run of the same database read +69.7 ps of setup and +3.8 ps of hold with
-the installed kit's capacitance. The sign-off timing checks of both ECO levels passed
-(slack, electrical, parasitics, clocks, constrained, exceptions, sdc and
-corners).
+the installed kit's capacitance. The sign-off timing checks of both ECO
+levels passed (slack, electrical, parasitics, clocks, constrained,
+exceptions, sdc and corners).
 
-At the top the stage's figure is 20 ps worse than sign-off's. Its worst
-path ends on ``u_merge1.out_data[38]``, the merge register behind a
-partition's ``dec_`` output, and sign-off times the partition's arcs from
-the same views. The cause of the difference was not found. The stage's
-own figures for the top at the frozen kit, on the frozen views, were
-+63.4 ps and +1.4 ps, so the update cost the top about 11 ps of setup and
+At the top the stage's figure is 21 ps worse than sign-off's on the same
+path, from ``u_dec1/dec_valid`` into the merge register
+``u_merge1.out_data[38]``. The data arrives at 1,287.9 ps in both, but the
+stage's timer has the capturing clock 20 ps earlier at the register (1,378.6
+against 1,398.7 ps, through the merge's clock gate). Why the two timers
+differ on that clock branch was not traced. The stage's own figures for
+the top at the installed kit, on the frozen views, were +63.4 ps and
++1.4 ps, so the update cost the top about 11 ps of setup in that timer and
 the ECO partition's views another 4 ps.
 
 The repair rounds themselves were run once on the partition with margins
@@ -112,15 +114,46 @@ register, with the scan chains in both (``make equiv-eco-LEVEL``). At the
 top the partitions are boxes compared at their pins. The following table
 gives the verdicts.
 
-===================================================  =============  =======
-Proof                                                Verdict        Time
-===================================================  =============  =======
-partition ECO against frozen partition               equivalent     8 s
-top ECO against frozen top                           equivalent     16 s
-partition ECO with its first XOR2x2 made XNOR2x2     not equivalent 10 s
-===================================================  =============  =======
+=================================================  ==============  =======
+Proof                                              Verdict         Time
+=================================================  ==============  =======
+partition ECO against frozen partition             equivalent      8 s
+top ECO against frozen top                         equivalent      16 s
+partition ECO with its first XOR2x2 made XNOR2x2   not equivalent  10 s
+=================================================  ==============  =======
 
-5. Layout kept
+5. Sign-off of the partition
+============================
+
+A whole run of ``signoff run signoff/chase_dec_eco.toml`` on the ECO
+partition (run E1S, 34 minutes) passed 29 checks, among them equiv against
+the frozen netlist, frozen (ports, pins, pin order, outline), placement,
+macros, routing, drc, lvs, power and ir, and failed only record::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for chase_dec_eco: run once with --record, and commit it
+    SIGNOFF FAIL chase_dec_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The following table compares its figures with the frozen partition's own
+whole run on the same frozen database, whose IR and skew figures were not
+kept.
+
+=========================  ==============  ==============
+Figure                     frozen          E1S
+=========================  ==============  ==============
+setup slack, SS            +69.7 ps        +68.1 ps
+hold slack, FF             +3.8 ps         +5.5 ps
+cell area                  3,442.4 um2     3,498.6 um2
+wire length                171,280 um      172,461 um
+power                      43.8 mW         44.3 mW
+static IR drop             not read        0.73%
+port registers to mean     not read        6.2 ps
+=========================  ==============  ==============
+
+The frozen run read the installed kit's capacitance, and E1S the updated
+one.
+
+6. Layout kept
 ==============
 
 The DEF of each ECO level was compared with the frozen one. The die area,
@@ -131,13 +164,13 @@ cells by 2.3 um at most, and 3,539 nets were routed again. At the top 65
 nets were routed again. Detailed routing ended with no violation at either
 level.
 
-6. Run times
+7. Run times
 ============
 
 The following table gives the run times on 8 threads. The stages were
 timed from a build folder holding only the frozen databases and the kit
-update's files, before the net names of section 7 were changed, and the
-sign-off timing checks after it.
+update's files, before the net names of section 8 were changed, and the
+sign-off runs after it.
 
 ===============================  =========
 Target                           Time
@@ -149,9 +182,10 @@ Target                           Time
 ``equiv-eco-sdfec``              16 s
 ``timing-chase_dec_eco``         10.5 min
 ``timing-sdfec_eco``             24.3 min
+``signoff-chase_dec_eco``        34.2 min
 ===============================  =========
 
-7. Faults found
+8. Faults found
 ===============
 
 The first sign-off timing run of the partition failed its parasitics check:
@@ -166,11 +200,13 @@ of the script without its supply connection stopped with FLW-1014 on 1,584
 supply pins without a net. The equivalence proof refused the netlist with an
 inverted XOR, as the table above shows.
 
-8. Open
+9. Open
 =======
 
-* A whole sign-off run was not made of the top's ECO. The partition's whole
-  run is recorded separately once it ends.
+* The partition's whole run fails only the record check, because
+  runs/signoff.csv has no row for chase_dec_eco. It was not run with
+  ``--record``, since the sign-off configurations are not in this tree.
+* No whole sign-off run was made of the top's ECO, only its timing checks.
 * The partition's hold slack at FF is +5.5 ps at sign-off, under the 6 ps
   kept for flat timing across the levels. Flat timing was not run on the
   ECO levels.
