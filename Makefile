@@ -224,7 +224,7 @@ CHECKS_FROZEN  = check-targets-chase_dec check-targets-sdfec scan-sim-chase_dec 
                  flat-timing checks-fail sim-xstate
 SIGNOFF_ECO    = kit-update eco-chase_dec views-chase_dec_eco eco-sdfec equiv-eco-chase_dec equiv-eco-sdfec \
                  signoff-chase_dec_eco signoff-sdfec_eco
-CHECKS_ECO     = check-barred-fails check-macros-fails check-barred-chase_dec_eco check-barred-sdfec_eco check-macros-chase_dec_eco \
+CHECKS_ECO     = check-barred-fails check-macros-fails equiv-eco-fails check-barred-chase_dec_eco check-barred-sdfec_eco check-macros-chase_dec_eco \
                  check-macros-sdfec_eco check-targets-chase_dec_eco check-targets-sdfec_eco \
                  scan-sim-chase_dec_eco scan-sim-sdfec_eco flat-timing-eco
 SIGNOFF_STEPS  = $(SIGNOFF_FROZEN) $(CHECKS_FROZEN) $(SIGNOFF_ECO) $(CHECKS_ECO) handoff

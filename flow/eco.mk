@@ -22,13 +22,11 @@ ECO_KIT_FILES  = $(KIT_DONT_USE) $(KIT_LAYER_RC) $(KIT_RCX_RULES)
 # Cells that the update bars in every Vt
 ECO_BARRED = XOR2xp5 XNOR2xp5 MAJIxp5
 
-# Repair margins in ps. The partition keeps the 6 ps of hold that the
-# frozen design kept for flat timing across the levels. The frozen top
-# holds only a few ps at FF, and a 6 ps aim there put a hold cell on
-# nearly every in_ register, so the top aims at 2 ps.
+# Repair margins in ps. Both levels keep the 6 ps of hold that the frozen
+# design keeps for flat timing across the levels.
 ECO_SETUP_MARGIN           = 10
 ECO_HOLD_MARGIN_chase_dec  = 6
-ECO_HOLD_MARGIN_sdfec      = 2
+ECO_HOLD_MARGIN_sdfec      = 6
 ECO_ROUNDS                 = 3
 
 ECO_SETTINGS = $(ECO_BARRED) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS)
@@ -119,7 +117,7 @@ equiv-eco-$(1): $(BUILD_DIR)/$(1)_eco/final.odb
 eco-$(1): $(BUILD_DIR)/$(1)_eco/final.odb
 
 signoff-$(1)_eco: $(BUILD_DIR)/$(1)_eco/final.odb
-	signoff run signoff/$(1)_eco.toml --out $(BUILD_DIR)/$(1)_eco/signoff
+	signoff run signoff/$(1)_eco.toml $(SIGNOFF_RECORD) --out $(BUILD_DIR)/$(1)_eco/signoff
 
 timing-$(1)_eco: $(BUILD_DIR)/$(1)_eco/final.odb
 	signoff run signoff/$(1)_eco.toml --only timing --out $(BUILD_DIR)/$(1)_eco/timing
