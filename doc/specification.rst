@@ -527,51 +527,68 @@ third of it, which leaves room for the deal multiplexers and repeaters.
 8. Power and IR drop
 ====================
 
-8.1 Power estimate
-------------------
+8.1 Power
+---------
 
-The following table gives the first power estimate of one instance at
-1.0 GHz. It comes from the cell counts and the specification's 2 mW a macro,
-not from a run.
+The following table gives the power of one instance at 1.0 GHz on the
+testbench's sustained workload at TT, from the sign-off runs of the
+partition (run P5) and the top (run T4, power check alone). Each partition
+counts at the power of its own run. The SRAM figures rest on the macro's
+typical-only view and the specification's 2 mW a macro, and are estimates.
 
 =============================================  ==========
 Part                                           mW
 =============================================  ==========
-SRAMs, 32 at 2 mW                                      64
-clock, about 38,000 scan flip-flops and tree           57
-logic                                             40 to 55
-total                                            160 to 175
+SRAMs, 4 a partition                                30.3
+partition logic and clock                           13.4
+one partition                                       43.8
+eight partitions                                   350.1
+top cells (clock 3.7, sequential 11.8)              32.2
+total                                              382.3
 =============================================  ==========
 
-Over the 0.113 mm2 die this is 1.4 to 1.6 W/mm2, and about 250 mA a rail at
-0.70 V. A partition draws about 19 to 20 mW, of which 8 mW is in its macros,
-or 1.9 to 2.1 W/mm2 over its area (estimate). The activity of the
-testbench's sustained workload replaces this estimate once the layout exists.
+Over the 0.109 mm2 die this is 3.5 W/mm2, and about 546 mA a rail at
+0.70 V. The first estimate of this section gave 19 to 20 mW a partition and
+160 to 175 mW in all. It counted 2 mW for each SRAM, where the macro's view
+adds its own internal power of about 5.6 mW a macro to those 2 mW, and it
+gave the logic and clock of both levels 97 to 112 mW, against 139 mW
+measured. The grid below is sized for the measured figure.
 
 8.2 Grid
 --------
 
 Partitions and top cells use M1 and M2 rails with M5 and M6 straps. The
-partition's supply pins are on M6. At the top, M7 straps join the
+partition's supply pins are its M6 straps. At the top, M7 straps join the
 partitions' M6 pins and the top's own M6 straps to a mesh of M8 and M9 over
 the whole die. The following table gives the layers.
 
-=====  ==========  =========  ======================================================
+=====  ==========  =========  ==========================================================
 Layer  Direction   Level      Use
-=====  ==========  =========  ======================================================
+=====  ==========  =========  ==========================================================
 M1     rails       both       cell rails along the rows
 M2     rails       both       cell rails along the rows
-M5     vertical    both       straps, over the macros too
-M6     horizontal  both       straps, and the partition's supply pins
-M7     vertical    top        straps of 0.544 um, down to the M6 straps and pins
-M8     horizontal  top        mesh straps of 1.6 um
-M9     vertical    top        mesh straps of 1.6 um, under the bump sites
-=====  ==========  =========  ======================================================
+M5     vertical    both       straps of 0.12 um at 5.4 um, 1.08 um over the SRAMs
+M6     horizontal  both       straps of 0.288 um at 5.4 um, the partition's supply pins
+M7     vertical    top        straps of 0.544 um at 10.8 um, down to the M6 straps and pins
+M8     horizontal  top        mesh straps of 0.96 um at 4.0 um, a quarter of the layer
+M9     vertical    top        mesh straps of 0.96 um at 4.0 um, under the bump sites
+=====  ==========  =========  ==========================================================
 
-The vias from M6 to M7 and from M8 to M9 use a wider cut pitch than the grid
-generator's default, to meet the kit's via spacing rules. The platform gives
-M8 and M9 no resistance, so the flow sets them from the extraction rules
-before its own drop analysis. Sign-off extracts its own.
+M8 and M9 carry power alone, so each rail takes a quarter of both layers.
+Straps under 1 um wide keep the kit's 0.5 um spacing, where wider ones need
+1 um, so the mesh uses many narrow straps. The 4 um pitch keeps a strap of
+each rail under its bump columns, which stand 10 um apart. The vias from M6
+to M7 and from M8 to M9 use a wider cut pitch than the grid generator's
+default, to meet the kit's via spacing rules. The platform gives M8 and M9
+no resistance, so the flow sets them from the extraction rules before its
+own drop analysis. Sign-off extracts its own.
+
+The partition's abstract gives each M6 supply strap as one shape for each
+M5 strap of its rail that crosses it, cut halfway between them. The drop
+analysis of the top places a block's current at the middle of each of its
+pin shapes. With each strap as one shape, the 62.5 mA of a partition entered
+each rail at ten points in the middle of the partition. With the shapes cut
+at the M5 crossings, it enters where the partition's own straps take it.
 
 8.3 IR drop
 -----------
@@ -588,14 +605,11 @@ partition   1.0%      7.0
 total       3.0%     21.0
 ==========  ======  =====
 
-M9 is thin (about 0.4 ohm per square). With bumps 50 um apart, each fed into
-the mesh at a single point, the top is expected to drop about 2.5% at this
-density (estimate), beyond its share. The top is therefore fed at bump sites
-modelled as their pad area on the M9 straps, at a pitch of 40 um or less for
-each rail. That makes about 70 sites a rail, each serving 1,600 um2, about
-2.6 mW or 3.7 mA at 1.6 W/mm2 (estimate). The model uses a 16 um pad until the
-chip's bump plan gives its size. The pitch and the pad are part of the
-integration notes.
+The top is fed at bump sites modelled as their pad area on the M9 straps,
+at a pitch of 40 um for each rail, 70 sites a rail. The model uses a 16 um
+pad until the chip's bump plan gives its size. The pitch and the pad are part
+of the integration notes. The measured drops of both levels are given in
+the run records (runs/r11_closure.rst).
 
 9. Timing budgets and margins
 =============================
