@@ -16,6 +16,7 @@ module sdfec_tb;
   localparam int FIRST_WORD_CYCLES = 12;
   localparam int READY_AFTER_LAST  = 8;
   localparam int READY_AFTER_RESET = 12;
+  localparam int COMPLETION_CYCLES = 3;
   localparam int NEVER             = 32'h7fff_ffff;
   localparam int REPORT_LIMIT      = 40;
 
@@ -268,6 +269,32 @@ module sdfec_tb;
   longint       range_high[2];
   longint       range_total[2];
 
+  // Copies that a dropped request may have made, and the cuts of the
+  // counts that the next snapshot may hold. Both counters are copied at
+  // one edge, so a snapshot is the sure counts plus a leading run of the
+  // candidate events, the same run for both.
+  int           window_first[$];
+  int           window_last[$];
+  longint       cut_sure[2];
+  count_event_t cut_events[$];
+  bit           cut_allowed[$];
+  bit           cut_current[$];
+  bit           fit_current;
+
+  // A completion withdrawn by a clk_pm reset leaves the snapshot unread,
+  // so the next readout may repeat it. The counter state without the new
+  // copy is kept until the readout shows which one happened.
+  bit           repeat_possible = 1'b0;
+  realtime      last_word_time = 0.0;
+  logic [47:0]  repeat_corrected;
+  logic [47:0]  repeat_failed;
+  longint       backup_certain[2];
+  count_event_t backup_events[$];
+  int           wait_drops = 0;
+  int           close_drops = 0;
+  int           repeats = 0;
+  int           early_copies = 0;
+
   // Readout state seen by the bench
   pm_state_t    pm_state = PM_IDLE;
   int           take_sample = 0;
@@ -306,6 +333,9 @@ module sdfec_tb;
     unread = 1'b0;
     snapshot_known = 1'b0;
     partial_count = 0;
+    window_first.delete();
+    window_last.delete();
+    repeat_possible = 1'b0;
     core_resets++;
     note("core reset falls");
   endfunction
@@ -365,7 +395,7 @@ module sdfec_tb;
         mode = llr[9:8];
       end else if (llr[7:0] == ADDRESS_PRESET) begin
         if (expected.size() != 0 || cycle <= last_output_cycle + COUNT_DELAY + 2 || !certain_known ||
-            pm_state == PM_WAIT) begin
+            pm_state == PM_WAIT || window_first.size() != 0 || repeat_possible) begin
           fail("bench: counter preset sent while results are still being counted");
         end
         note($sformatf("preset %0d %0d", llr[63:16], llr[111:64]));
@@ -544,27 +574,80 @@ module sdfec_tb;
     end
   end
 
-  // Copy the counters into the snapshot as the bench sees them
+  // Copy the counters into the snapshot as the bench sees them. The copy
+  // falls in this readout's window or in one left by a dropped request.
   function automatic void snapshot_copy(input int copy_first, input int copy_last);
-    longint sure[2];
-    longint maybe[2];
+    longint       sure[2];
+    longint       maybe[2];
+    longint       prefix[2];
+    longint       first_value[2];
+    bit           unique_value;
+    int           earliest;
     count_event_t later[$];
+
+    window_first.push_back(copy_first);
+    window_last.push_back(copy_last);
+    earliest = window_first[0];
     sure[0] = certain_corrected;
     sure[1] = certain_failed;
     maybe[0] = 0;
     maybe[1] = 0;
+    cut_events.delete();
     foreach (count_events[i]) begin
-      if (count_events[i].cycle + COUNT_DELAY < copy_first) begin
+      if (count_events[i].cycle + COUNT_DELAY < earliest) begin
         sure[0] += count_events[i].corrected;
         sure[1] += count_events[i].failed;
       end else if (count_events[i].cycle - 2 <= copy_last) begin
         maybe[0] += count_events[i].corrected;
         maybe[1] += count_events[i].failed;
+        cut_events.push_back(count_events[i]);
       end else begin
         later.push_back(count_events[i]);
       end
     end
     count_events = later;
+
+    // Cut n holds the first n candidates: event n-1 may be in the counter
+    // by the end of some window, and event n may still be out at its start
+    cut_allowed.delete();
+    cut_current.delete();
+    for (int n = 0; n <= cut_events.size(); n++) begin
+      bit allowed;
+      bit current;
+      allowed = 1'b0;
+      current = 1'b0;
+      foreach (window_first[w]) begin
+        if ((n == 0 || cut_events[n-1].cycle - 2 <= window_last[w]) &&
+            (n == cut_events.size() || cut_events[n].cycle + COUNT_DELAY >= window_first[w])) begin
+          allowed = 1'b1;
+          current = (w == window_first.size() - 1);
+        end
+      end
+      cut_allowed.push_back(allowed);
+      cut_current.push_back(current);
+    end
+    window_first.delete();
+    window_last.delete();
+    cut_sure = sure;
+
+    unique_value = 1'b1;
+    prefix = sure;
+    first_value[0] = -1;
+    for (int n = 0; n <= cut_events.size(); n++) begin
+      if (n > 0) begin
+        prefix[0] += cut_events[n-1].corrected;
+        prefix[1] += cut_events[n-1].failed;
+      end
+      if (cut_allowed[n]) begin
+        if (first_value[0] < 0) begin
+          first_value[0] = saturate(prefix[0]);
+          first_value[1] = saturate(prefix[1]);
+        end else if (saturate(prefix[0]) != first_value[0] || saturate(prefix[1]) != first_value[1]) begin
+          unique_value = 1'b0;
+        end
+      end
+    end
+
     for (int j = 0; j < 2; j++) begin
       range_low[j] = saturate(sure[j]);
       range_high[j] = saturate(sure[j] + maybe[j]);
@@ -575,13 +658,13 @@ module sdfec_tb;
     end
     unread = 1'b1;
     note($sformatf("snapshot copied between cycles %0d and %0d: corrected %0d to %0d, failed %0d to %0d",
-                   copy_first, copy_last, range_low[0], range_high[0], range_low[1], range_high[1]));
-    if (range_low[0] == range_high[0] && range_low[1] == range_high[1]) begin
-      snapshot_corrected = range_low[0][47:0];
-      snapshot_failed = range_low[1][47:0];
+                   earliest, copy_last, range_low[0], range_high[0], range_low[1], range_high[1]));
+    if (unique_value) begin
+      snapshot_corrected = first_value[0][47:0];
+      snapshot_failed = first_value[1][47:0];
       snapshot_known = 1'b1;
-      certain_corrected = 0;
-      certain_failed = 0;
+      certain_corrected = (first_value[0] == longint'(COUNT_MAX)) ? 0 : range_total[0] - first_value[0];
+      certain_failed = (first_value[1] == longint'(COUNT_MAX)) ? 0 : range_total[1] - first_value[1];
       certain_known = 1'b1;
     end else begin
       snapshot_known = 1'b0;
@@ -589,16 +672,46 @@ module sdfec_tb;
     end
   endfunction
 
+  // True when both counts come from one allowed cut. fit_current tells
+  // whether that cut can lie in the window of the readout itself.
+  function automatic bit snapshot_fits(input logic [47:0] corrected, input logic [47:0] failed);
+    longint prefix[2];
+    bit     fits;
+    prefix = cut_sure;
+    fits = 1'b0;
+    fit_current = 1'b0;
+    for (int n = 0; n <= cut_events.size(); n++) begin
+      if (n > 0) begin
+        prefix[0] += cut_events[n-1].corrected;
+        prefix[1] += cut_events[n-1].failed;
+      end
+      if (cut_allowed[n] && saturate(prefix[0]) == longint'(corrected) && saturate(prefix[1]) == longint'(failed)) begin
+        fits = 1'b1;
+        fit_current |= cut_current[n];
+      end
+    end
+    return fits;
+  endfunction
+
   // A snapshot taken while results were being counted becomes known here
   function automatic void snapshot_learn(input logic [47:0] corrected, input logic [47:0] failed);
     longint seen[2];
+    bit     in_range;
     seen[0] = longint'(corrected);
     seen[1] = longint'(failed);
+    in_range = 1'b1;
     for (int j = 0; j < 2; j++) begin
       if (seen[j] < range_low[j] || seen[j] > range_high[j]) begin
         fail($sformatf("readout %s count %0d outside %0d to %0d, the values the counter can hold at the copy",
                        (j == 0) ? "corrected-bit" : "failure", seen[j], range_low[j], range_high[j]));
+        in_range = 1'b0;
       end
+    end
+    if (in_range && !snapshot_fits(corrected, failed)) begin
+      fail($sformatf("readout counts %0d and %0d are not the two counters at one copy", seen[0], seen[1]));
+    end else if (in_range && !fit_current) begin
+      note("snapshot copied before the request was dropped");
+      early_copies++;
     end
     snapshot_corrected = corrected;
     snapshot_failed = failed;
@@ -606,6 +719,27 @@ module sdfec_tb;
     certain_corrected = (seen[0] == longint'(COUNT_MAX)) ? 0 : range_total[0] - seen[0];
     certain_failed = (seen[1] == longint'(COUNT_MAX)) ? 0 : range_total[1] - seen[1];
     certain_known = 1'b1;
+  endfunction
+
+  // The readout repeated the snapshot, so the copy before it never happened
+  function automatic void snapshot_repeated();
+    int last_cycle;
+    count_event_t merged[$];
+    merged = backup_events;
+    last_cycle = (backup_events.size() != 0) ? backup_events[backup_events.size()-1].cycle : -1;
+    foreach (count_events[i]) begin
+      if (count_events[i].cycle > last_cycle) begin
+        merged.push_back(count_events[i]);
+      end
+    end
+    count_events = merged;
+    certain_corrected = backup_certain[0];
+    certain_failed = backup_certain[1];
+    certain_known = 1'b1;
+    snapshot_corrected = repeat_corrected;
+    snapshot_failed = repeat_failed;
+    snapshot_known = 1'b1;
+    repeats++;
   endfunction
 
   function automatic logic [15:0] snapshot_word(input int index);
@@ -618,6 +752,9 @@ module sdfec_tb;
     bit in_pm_reset;
     bit core_hold;
     bit dropped;
+    bit own_drop;
+    bit repeated;
+    bit fresh;
 
     if (!pm_checking) begin
       return;
@@ -659,20 +796,40 @@ module sdfec_tb;
                        in_pm_reset ? "clk_pm reset" : "core reset", pm_ready, pm_valid, pm_last));
       end
       dropped = (pm_state != PM_IDLE);
-      if (pm_state == PM_WAIT) begin
-        // The copy may or may not have happened; only a core reset settles it
-        if (!core_hold) begin
-          fail("bench: clk_pm reset applied before the first word");
+      own_drop = !core_hold && core_resets == take_core_resets;
+
+      // Before the first word the core may have copied the counters or
+      // not. The req synchronizer and the copy take up to four clk_core
+      // edges after the fall.
+      if (pm_state == PM_WAIT && own_drop) begin
+        wait_drops++;
+        if (!unread) begin
+          window_first.push_back(core_edges_at(take_time) + 1);
+          window_last.push_back(core_edges_at(pm_fall_time) + 4);
         end
       end
-      if (pm_state == PM_STREAM && !snapshot_known && !core_hold && core_resets == take_core_resets) begin
+
+      if (pm_state == PM_STREAM && !words_exact && own_drop) begin
         for (int i = 0; i < word_index; i++) begin
           partial_words[i] = words[i];
         end
         partial_count = word_index;
       end
-      if (pm_state == PM_CLOSE && !core_hold) begin
-        fail("bench: clk_pm reset applied while the completion was crossing");
+
+      // The core can miss the completion only if the reset falls within
+      // three clk_core cycles of the edge that takes the last word. Later
+      // on, the next readout must bring a new copy.
+      if (pm_state == PM_CLOSE && own_drop) begin
+        close_drops++;
+        if (!snapshot_known) begin
+          fail("bench: snapshot still unknown after its last word");
+        end
+        if (pm_fall_time <= last_word_time + real'(COMPLETION_CYCLES) * core_period) begin
+          repeat_possible = 1'b1;
+          repeat_corrected = snapshot_corrected;
+          repeat_failed = snapshot_failed;
+        end
+        unread = 1'b0;
       end
       if (dropped) begin
         pm_drops++;
@@ -710,9 +867,14 @@ module sdfec_tb;
             words_exact = 1'b0;
           end else begin
             if (!unread) begin
+              if (repeat_possible) begin
+                backup_certain[0] = certain_corrected;
+                backup_certain[1] = certain_failed;
+                backup_events = count_events;
+              end
               snapshot_copy(core_edges_at(take_time) + 1, core_edges_at(last_pm_edge_time));
             end
-            words_exact = snapshot_known;
+            words_exact = snapshot_known && !repeat_possible;
           end
           word_index = 0;
           pm_state = PM_STREAM;
@@ -760,7 +922,26 @@ module sdfec_tb;
           fail($sformatf("pm_last %b on word %0d", pm_last, word_index));
         end
         if (word_index == 5) begin
-          if (!words_exact && core_resets == take_core_resets) begin
+          if (repeat_possible && core_resets == take_core_resets) begin
+            repeated = ({words[5], words[4], words[3]} === repeat_failed) &&
+                       ({words[2], words[1], words[0]} === repeat_corrected);
+            fresh = snapshot_fits({words[2], words[1], words[0]}, {words[5], words[4], words[3]});
+            if (repeated && fresh) begin
+              fail("bench: the repeated snapshot cannot be told from a new copy");
+            end
+            if (repeated) begin
+              note("snapshot repeated");
+              snapshot_repeated();
+            end else if (snapshot_known) begin
+              if (!fresh) begin
+                fail($sformatf("readout %h %h %h %h %h %h is neither the snapshot sent before nor the new copy",
+                               words[0], words[1], words[2], words[3], words[4], words[5]));
+              end
+            end else begin
+              snapshot_learn({words[2], words[1], words[0]}, {words[5], words[4], words[3]});
+            end
+            repeat_possible = 1'b0;
+          end else if (!words_exact && core_resets == take_core_resets) begin
             snapshot_learn({words[2], words[1], words[0]}, {words[5], words[4], words[3]});
           end
           if (partial_count != 0 && core_resets == take_core_resets) begin
@@ -773,6 +954,7 @@ module sdfec_tb;
             partial_count = 0;
           end
           last_word_sample = sample;
+          last_word_time = $realtime + pm_period / 2.0;
           pm_state = PM_CLOSE;
         end
         word_index++;
