@@ -71,6 +71,8 @@
       "+test=core_reset +seed=6",
       "+test=pm_reset +seed=7",
       "+test=readout +seed=8",
+      "+test=pm_reset_request +seed=11",
+      "+test=pm_reset_last +seed=12",
       "+test=random +seed=9",
       "+test=random +seed=10"
     ]

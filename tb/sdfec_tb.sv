@@ -1260,14 +1260,18 @@ module sdfec_tb;
   // One readout, from request to pm_ready
   task automatic readout();
     int takes;
+    readout_busy = 1'b1;
+    takes = pm_takes;
+    pm_drive(1'b1);
+    readout_taken(takes);
+    readout_busy = 1'b0;
+  endtask
+
+  // With pm_req up: waits for the take, lowers pm_req and waits for the end
+  task automatic readout_taken(input int takes);
     int done;
     int drops;
     int limit;
-    readout_busy = 1'b1;
-    takes = pm_takes;
-    done = pm_done;
-    drops = pm_drops;
-    pm_drive(1'b1);
     limit = 0;
     while (pm_takes == takes && limit < 64) begin
       @(posedge clk_pm);
@@ -1277,7 +1281,6 @@ module sdfec_tb;
     pm_req = 1'b0;
     if (pm_takes == takes) begin
       fail("readout request not taken within 64 clk_pm cycles");
-      readout_busy = 1'b0;
       return;
     end
     // The readout before may finish at the very edge that takes this one
@@ -1291,7 +1294,6 @@ module sdfec_tb;
     if (pm_done == done && pm_drops == drops) begin
       fail("readout did not finish within 64 clk_pm cycles");
     end
-    readout_busy = 1'b0;
   endtask
 
   task automatic wait_stream(input int word);
@@ -1333,6 +1335,7 @@ module sdfec_tb;
 
   // Applied only where the core's snapshot state is settled: not between a
   // request and its first word, and not while the completion crosses.
+  // Those windows have runs of their own.
   task automatic pm_reset(input realtime low_ns);
     pm_reset_busy = 1'b1;
     do begin
@@ -2103,6 +2106,162 @@ module sdfec_tb;
     readout();
   endtask
 
+  // --------------------------------------------------------------------
+  // clk_pm reset windows
+  // --------------------------------------------------------------------
+
+  localparam int RELEASE_ACCESS[4] = '{0, 1, 3, 4};
+
+  // The fall steps by three quarters of a clk_core period, so it meets
+  // every clk_core cycle of a window at a new phase each time
+  function automatic realtime window_offset(input int trial);
+    return 0.01 + 0.75 * real'(trial) * core_period;
+  endfunction
+
+  // Trials that cover a window of the given clk_pm cycles
+  function automatic int window_trials(input int cycles);
+    return int'(real'(cycles) * pm_period / (0.75 * core_period)) + 2;
+  endfunction
+
+  bit traffic_on = 1'b0;
+
+  // Hard mode with one to three errors a word moves both counters. Every
+  // other cycle is enough, and halves the time spent in the model.
+  task automatic traffic_while_on();
+    while (traffic_on) begin
+      send_cycle(random_cycle(1, 3, STYLE_SOFT), 1'b0);
+      idle(1);
+    end
+  endtask
+
+  // Returns at the clk_pm edge that takes the request
+  task automatic take_request();
+    int takes;
+    int limit;
+    takes = pm_takes;
+    pm_drive(1'b1);
+    limit = 0;
+    while (pm_takes == takes && limit < 64) begin
+      @(posedge clk_pm);
+      limit++;
+    end
+    if (pm_takes == takes) begin
+      fail("readout request not taken within 64 clk_pm cycles");
+    end
+    fork
+      begin
+        #(pm_period / 4.0);
+        pm_req = 1'b0;
+      end
+    join_none
+  endtask
+
+  // The fall lands where the caller puts it. The rise comes a quarter
+  // period after a clk_pm edge, clear of the synchronizer.
+  task automatic pm_reset_here(input realtime low_ns);
+    pm_reset_busy = 1'b1;
+    rst_pm_n = 1'b0;
+    pm_reset_fell();
+    #(low_ns);
+    @(posedge clk_pm);
+    #(pm_period / 4.0);
+    rst_pm_n = 1'b1;
+    pm_reset_rose();
+    pm_reset_busy = 1'b0;
+  endtask
+
+  // Called at the release. Edge 0 raises pm_req in the first clk_pm cycle
+  // and holds it until taken. Edge n gives a one-cycle pulse sampled at the
+  // nth edge after the release, which must leave no trace while pm_ready
+  // is 0.
+  task automatic access_after_release(input int edge_index);
+    int takes;
+    takes = pm_takes;
+    if (edge_index == 0) begin
+      #(pm_period * 0.1);
+      pm_req = 1'b1;
+      readout_taken(takes);
+      return;
+    end
+    repeat (edge_index - 1) @(posedge clk_pm);
+    #(pm_period * 0.1);
+    pm_req = 1'b1;
+    @(posedge clk_pm);
+    #(pm_period / 4.0);
+    pm_req = 1'b0;
+    if (pm_takes != takes) begin
+      readout_taken(takes);
+    end else begin
+      readout();
+    end
+  endtask
+
+  // Fall between the take and the first word. The trial that first lands
+  // past the first word ends the sweep.
+  task automatic test_pm_reset_request();
+    bit past;
+    int trials;
+    trials = window_trials(FIRST_WORD_CYCLES + 1);
+    set_mode(MODE_HARD);
+    traffic_on = 1'b1;
+    fork
+      traffic_while_on();
+      begin
+        // Results reach the counters before the first trial
+        repeat (LATENCY + COUNT_DELAY) @(posedge clk_core);
+        past = 1'b0;
+        for (int trial = 0; trial < trials && !past; trial++) begin
+          take_request();
+          #(window_offset(trial));
+          past = (pm_state != PM_WAIT);
+          pm_reset_here(0.5 + (trial % 3) * 1.5);
+          access_after_release(RELEASE_ACCESS[trial % 4]);
+        end
+        if (!past) begin
+          fail("the sweep never reached the first word");
+        end
+        traffic_on = 1'b0;
+      end
+    join
+    wait_quiet();
+    readout();
+  endtask
+
+  // Fall from the cycle of pm_last until pm_ready is back. Each trial
+  // presets the counters far above what one trial counts, so a repeated
+  // snapshot cannot be mistaken for a new one, and ends with an exact
+  // readout of what is left, ahead of the next preset.
+  task automatic test_pm_reset_last();
+    bit past;
+    int trials;
+    trials = window_trials(READY_AFTER_LAST + 1);
+    set_mode(MODE_HARD);
+    past = 1'b0;
+    for (int trial = 0; trial < trials && !past; trial++) begin
+      wait_quiet();
+      send_packet(ADDRESS_PRESET, 2'b00, {16'h0001, 32'($urandom())}, {16'h0002, 32'($urandom())});
+      idle(4);
+      traffic_on = 1'b1;
+      fork
+        traffic_while_on();
+        begin
+          take_request();
+          wait_stream(5);
+          #(window_offset(trial));
+          past = (pm_state == PM_IDLE);
+          pm_reset_here(0.5 + (trial % 3) * 1.5);
+          access_after_release(RELEASE_ACCESS[trial % 4]);
+          traffic_on = 1'b0;
+        end
+      join
+      wait_quiet();
+      readout();
+    end
+    if (!past) begin
+      fail("the sweep never reached pm_ready after pm_last");
+    end
+  endtask
+
   task automatic test_readout();
     logic [127:0]  word;
     logic [2047:0] llr;
@@ -2285,16 +2444,18 @@ module sdfec_tb;
     #0;
     power_up();
     case (test_name)
-      "workload":   test_workload();
-      "capability": test_capability();
-      "review":     test_review();
-      "config":     test_config();
-      "framing":    test_framing();
-      "core_reset": test_core_reset();
-      "pm_reset":   test_pm_reset();
-      "readout":    test_readout();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "capability":       test_capability();
+      "review":           test_review();
+      "config":           test_config();
+      "framing":          test_framing();
+      "core_reset":       test_core_reset();
+      "pm_reset":         test_pm_reset();
+      "readout":          test_readout();
+      "pm_reset_request": test_pm_reset_request();
+      "pm_reset_last":    test_pm_reset_last();
+      "random":           test_random();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
@@ -2328,6 +2489,10 @@ module sdfec_tb;
     end
     $display("summary bypass: %0d words; LRP ties %0d; first word after %0d, pm_ready after %0d clk_pm cycles",
              tally_flips[2][0], tally_lrp_ties, first_word_worst - 1, ready_worst);
+    if (wait_drops + close_drops != 0) begin
+      $display("summary reset windows: %0d readouts dropped before the first word (%0d copied before the drop), %0d after pm_last (%0d snapshots repeated)",
+               wait_drops, early_copies, close_drops, repeats);
+    end
     if (beaten_pairs != 0) begin
       $display("summary beaten patterns: %0d pairs, %0d of them with the beaten pattern second in its batch",
                beaten_pairs, beaten_second);
@@ -2361,6 +2526,16 @@ module sdfec_tb;
       "readout", "pm_reset", "core_reset": begin
         if (pm_drops == 0 && test_name != "readout") begin
           fail("no readout was dropped");
+        end
+      end
+      "pm_reset_request": begin
+        if (wait_drops == 0) begin
+          fail("no clk_pm reset fell between a request and its first word");
+        end
+      end
+      "pm_reset_last": begin
+        if (close_drops == 0) begin
+          fail("no clk_pm reset fell after pm_last");
         end
       end
       default: ;
