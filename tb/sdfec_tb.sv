@@ -816,20 +816,25 @@ module sdfec_tb;
         partial_count = word_index;
       end
 
-      // The core can miss the completion only if the reset falls within
-      // three clk_core cycles of the edge that takes the last word. Later
-      // on, the next readout must bring a new copy.
+      // A reset ahead of the edge that takes the last word drops the
+      // readout, so the same snapshot must follow. The core can miss the
+      // completion only if the reset falls within three clk_core cycles
+      // after that edge. Later on, the next readout must bring a new copy.
       if (pm_state == PM_CLOSE && own_drop) begin
         close_drops++;
         if (!snapshot_known) begin
           fail("bench: snapshot still unknown after its last word");
         end
-        if (pm_fall_time <= last_word_time + real'(COMPLETION_CYCLES) * core_period) begin
+        if (pm_fall_time < last_word_time) begin
+          note("readout dropped at its last word");
+        end else if (pm_fall_time <= last_word_time + real'(COMPLETION_CYCLES) * core_period) begin
           repeat_possible = 1'b1;
           repeat_corrected = snapshot_corrected;
           repeat_failed = snapshot_failed;
+          unread = 1'b0;
+        end else begin
+          unread = 1'b0;
         end
-        unread = 1'b0;
       end
       if (dropped) begin
         pm_drops++;
