@@ -249,8 +249,10 @@ rise. The following happens.
   same snapshot. No count is lost.
 * ``pm_ready`` rises again at most 12 ``clk_pm`` cycles after ``rst_pm_n``
   rises.
-* A clk_pm reset in the three ``clk_core`` cycles after ``pm_last`` can
-  withdraw the completion before the core side has seen it. The snapshot then
+* A clk_pm reset in the three ``clk_core`` cycles after the rising
+  ``clk_pm`` edge that takes the word with ``pm_last`` can withdraw the
+  completion before the core side has seen it. A reset before that edge
+  drops the readout, as above. The snapshot then
   stays unread, and the next readout returns it a second time. Counts can be
   repeated in this case but are never lost.
 * Decoding is not affected.
