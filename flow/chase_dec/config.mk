@@ -49,9 +49,11 @@ export PINS_LAYER_FOOT = M5
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
 
 # SRAMs in two facing pairs along the north edge, between the input and
-# LRP search in the west and the lookups in the east
+# LRP search in the west and the lookups in the east. Over an SRAM only
+# M6 runs east to west, so the second pair stands west of the lookup
+# multiplexers, the densest horizontal wiring of the partition.
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/chase_dec/macro_place.tcl
-export MACRO_PAIR_CENTRES  = 0.35 0.65
+export MACRO_PAIR_CENTRES  = 0.35 0.59
 export MACRO_PAIR_COLUMN   = 12.0
 export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0
