@@ -59,6 +59,10 @@ export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 
+# Gcell pitch of the global router (the routed DEF's GCELLGRID), on
+# which the SRAM pin edges are placed
+export MACRO_GCELL_PITCH   = 0.57
+
 # Routing layers of the partition
 export MAX_ROUTING_LAYER = M6
 

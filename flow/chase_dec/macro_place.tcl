@@ -10,7 +10,6 @@ foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL" && $site ne ""} break
 }
-set site_width [$site getWidth]
 set row_height [$site getHeight]
 
 set macros {}
@@ -27,7 +26,11 @@ if {[llength $macros] != 2 * [llength $centres]} {
 
 # Each pair faces its pins into a column between the two macros: the
 # west macro is mirrored (MY) and the east one stands as drawn (R0).
-set column [expr {round($::env(MACRO_PAIR_COLUMN) * $dbu)}]
+# Both pin edges of a column lie on the global router's gcell grid. A
+# gcell that an SRAM edge only clips counts as blocked on M2 to M4, which
+# took the column's last free tracks beside the pins.
+set gcell  [expr {round($::env(MACRO_GCELL_PITCH) * $dbu)}]
+set column [expr {round($::env(MACRO_PAIR_COLUMN) * $dbu / $gcell) * $gcell}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo_x [expr {round($halo_x * $dbu)}]
 set halo_y [expr {round($halo_y * $dbu)}]
@@ -41,8 +44,9 @@ foreach fraction $centres {
   set width  [[$west getMaster] getWidth]
   set height [[$west getMaster] getHeight]
   set centre [expr {[$core xMin] + $fraction * [$core dx]}]
-  set west_x [expr {[$core xMin] + round(($centre - $width - $column / 2.0 - [$core xMin]) / $site_width) * $site_width}]
-  set east_x [expr {$west_x + $width + $column}]
+  set west_edge [expr {round(($centre - $column / 2.0) / $gcell) * $gcell}]
+  set west_x [expr {$west_edge - $width}]
+  set east_x [expr {$west_edge + $column}]
   set y      [expr {[$core yMin] + (([$core dy] - $height) / $row_height) * $row_height}]
 
   place_macro -macro_name [$west getName] -orientation MY \
