@@ -9,3 +9,11 @@ source [file join $::env(DESIGN_DIR) .. .. constraints chase_dec_func.sdc]
 # repair with the functional ones. Sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_core 0 [get_ports scan_en]
+
+# The codeword inputs get 4 ps more hold in the layout than sign-off
+# asks. Their budget counts from the mean clock arrival, which comes about
+# 10 ps earlier at FF after extraction than in the global route's estimate
+# while the west-edge registers move less, so these paths lost 4.5 ps or
+# more between the repair and sign-off. Each ps of this costs about 3 ps
+# of setup on the same paths.
+set_input_delay {*}$core -min -4 [get_ports {cw_llr[*] cw_valid cw_first cw_start cw_mode[*]}]
