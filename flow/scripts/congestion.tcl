@@ -23,6 +23,21 @@ set area  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   expr {double($value) / $dbu}
 }]
 
+# The flow's router counts overflow on its own gcells, which the open
+# tool's map does not show. Its last congestion report is drawn over the
+# map as markers.
+set overflow $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
+if {[info exists ::env(PICTURE_OVERFLOW)]} {
+  set overflow $::env(PICTURE_OVERFLOW)
+}
+if {[file exists $overflow]} {
+  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Overflow $overflow]
+  gui::select_marker_category $markers
+  puts "Picture: [$markers getMarkerCount] overflow markers from $overflow"
+} else {
+  puts "Picture: no overflow report at $overflow"
+}
+
 # The heat map has data only in a session with the GUI, which must then
 # be left by hand
 gui::set_heatmap Routing rebuild
