@@ -105,6 +105,16 @@ source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The repair may merge a reset flip-flop's scan multiplexer into the
+# logic ahead of it, which leaves the chain with no mux to trace. The
+# multiplexers are kept as they are from here on.
+set scan_muxes [get_cells -quiet *_scan_mux]
+if {![llength $scan_muxes]} {
+  utl::error FLW 952 "Repair: no scan multiplexer found to keep"
+}
+set_dont_touch $scan_muxes
+puts "Repair: [llength $scan_muxes] scan multiplexers kept"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
