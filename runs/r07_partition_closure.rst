@@ -128,11 +128,13 @@ three macros run east from the input registers, on M6 alone.
 
 The maps below are OpenROAD's own global route of the saved DEF, before (the
 P5 settings) and after (P7), drawn by flow/scripts/congestion.tcl and scaled
-down. That router wrote no congestion report for either layout. The flow's
-router counts overflow on its own gcells, and its report is drawn over the
-full-size map in build/ as markers, which do not show at this size. The hot
-region of the lookups sat under the east macro of the second pair before and
-lies east of it after.
+to 660 pixels by ImageMagick (convert -resize 660x -colors 256). The map
+before was drawn from the rebuild of section 1.1, with PICTURE_DEF and
+PICTURE_OVERFLOW set to its DEF and congestion report. That router wrote no
+congestion report for either layout. The flow's router counts overflow on
+its own gcells, and its report is drawn over the full-size map in build/ as
+markers, which do not show at this size. The hot region of the lookups sat
+under the east macro of the second pair before and lies east of it after.
 
 .. image:: r07_congestion_before.png
    :width: 660
