@@ -216,7 +216,8 @@ case-pin-moved: $(BUILD_DIR)/chase_dec/placed.odb
 # command on each, and the project's own checks. A step starts once the
 # steps that it needs have ended, so that independent steps run side by
 # side. Every step runs even where one before it failed, each with a log
-# of its own, and the last line counts the failures.
+# of its own, and the last line counts the failures. The own checks read
+# the final layouts, whatever the dates of the stages before them.
 STEP_DIR = $(BUILD_DIR)/steps
 
 SIGNOFF_FROZEN = final-chase_dec views-chase_dec final-sdfec signoff-chase_dec signoff-sdfec
@@ -253,7 +254,7 @@ $(foreach list,CHECKS_FROZEN CHECKS_ECO,$(foreach index,$(wordlist 2,$(words $($
 $(STEP_DIR)/%.done:
 	@mkdir -p $(@D)
 	@echo "==== $* started at $$(date -u +%H:%M:%S)"
-	@if $(MAKE) --no-print-directory $* SIGNOFF_RECORD=--record \
+	@if $(MAKE) --no-print-directory $* SIGNOFF_RECORD=--record CHECK_STAGE=final \
 	    > $(STEP_DIR)/$*.log 2>&1; then echo passed > $@; else echo failed > $@; fi
 	@{ echo "==== $* $$(cat $@) at $$(date -u +%H:%M:%S), log in $(STEP_DIR)/$*.log"; \
 	   grep -E '^(SIGNOFF|PASS|FAIL|Verdict|Failed|Flat timing: flat|Targets|Scan shift|Barred|Macros)' $(STEP_DIR)/$*.log | tail -n 40; } | sed 's/^/  /'
@@ -288,8 +289,12 @@ define eco_view
 	@for file in $(ECO_FILES); do [ ! -e $(BUILD_DIR)/$(1)_eco/$$file ] || ln -s $(BUILD_DIR)/$(1)_eco/$$file $(ECO_VIEW)/$(1)/; done
 endef
 
+# The frozen targets count the barred cells that the ECO replaces, which
+# check-barred holds at none after it.
 eco_check = $(MAKE) --no-print-directory $(1) BUILD_DIR=$(ECO_VIEW) CHECK_DIR=$(ECO_CHECKS) CHECK_STAGE=final \
-  TOP_PARTITION_VIEWS=$(ECO_VIEW)/chase_dec/views
+  TOP_PARTITION_VIEWS=$(ECO_VIEW)/chase_dec/views \
+  TARGETS_ITEMS_chase_dec='$(filter-out cells,$(TARGETS_ITEMS_chase_dec))' \
+  TARGETS_ITEMS_sdfec='$(filter-out cells,$(TARGETS_ITEMS_sdfec))'
 
 .PHONY: check-targets-chase_dec_eco check-targets-sdfec_eco scan-sim-chase_dec_eco scan-sim-sdfec_eco flat-timing-eco
 check-targets-chase_dec_eco check-targets-sdfec_eco: check-targets-%_eco:
