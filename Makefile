@@ -257,7 +257,8 @@ $(STEP_DIR)/%.done:
 	@if $(MAKE) --no-print-directory $* SIGNOFF_RECORD=--record CHECK_STAGE=final \
 	    > $(STEP_DIR)/$*.log 2>&1; then echo passed > $@; else echo failed > $@; fi
 	@{ echo "==== $* $$(cat $@) at $$(date -u +%H:%M:%S), log in $(STEP_DIR)/$*.log"; \
-	   grep -E '^(SIGNOFF|PASS|FAIL|Verdict|Failed|Flat timing: flat|Targets|Scan shift|Barred|Macros)' $(STEP_DIR)/$*.log | tail -n 40; } | sed 's/^/  /'
+	   grep -E '^(SIGNOFF|PASS|FAIL|Verdict|Failed|Flat timing: flat|Targets|Scan shift|Barred|Macros)' $(STEP_DIR)/$*.log | tail -n 40 \
+	   || true; } | sed 's/^/  /'
 
 .PHONY: signoff handoff
 signoff:
