@@ -217,7 +217,9 @@ case-pin-moved: $(BUILD_DIR)/chase_dec/placed.odb
 # steps that it needs have ended, so that independent steps run side by
 # side. Every step runs even where one before it failed, each with a log
 # of its own, and the last line counts the failures. The own checks read
-# the final layouts, whatever the dates of the stages before them.
+# the final layouts, whatever the dates of the stages before them. Within a
+# step the flow's stages run one after the other, since they are make
+# targets of the flow that do not name each other.
 STEP_DIR = $(BUILD_DIR)/steps
 
 SIGNOFF_FROZEN = final-chase_dec views-chase_dec final-sdfec signoff-chase_dec signoff-sdfec
@@ -254,7 +256,7 @@ $(foreach list,CHECKS_FROZEN CHECKS_ECO,$(foreach index,$(wordlist 2,$(words $($
 $(STEP_DIR)/%.done:
 	@mkdir -p $(@D)
 	@echo "==== $* started at $$(date -u +%H:%M:%S)"
-	@if $(MAKE) --no-print-directory $* SIGNOFF_RECORD=--record CHECK_STAGE=final \
+	@if $(MAKE) -j 1 --no-print-directory $* SIGNOFF_RECORD=--record CHECK_STAGE=final \
 	    > $(STEP_DIR)/$*.log 2>&1; then echo passed > $@; else echo failed > $@; fi
 	@{ echo "==== $* $$(cat $@) at $$(date -u +%H:%M:%S), log in $(STEP_DIR)/$*.log"; \
 	   grep -E '^(SIGNOFF|PASS|FAIL|Verdict|Failed|Flat timing: flat|Targets|Scan shift|Barred|Macros)' $(STEP_DIR)/$*.log | tail -n 40 \
