@@ -483,12 +483,21 @@ same time. Flat timing across both levels checks it (section 12).
 
 As built, the top's tree comes from the tree builder with a skew bound of
 20 ps, which balances the partitions' clock pins against the insertion delay
-of their timing views, rather than from a trunk placed by hand. The builder's
-tree follows the same course up the vertical channel and along the channels,
-and it met the 30 ps target at both levels (section 7.6). The SRAM clock pins
-of a partition each get a buffer of their own beside the macro, fed from the
-net above the nearest register leaf, because the 25 fF pins hung on a leaf
-slowed it by about 150 ps.
+of their timing views. It follows the course above, up the vertical channel
+and along the channels. The trunk and row branches of this section were also
+placed by script, with the tree builder below each branch (runs T5 and T6).
+The builder then balanced each row alone against its partitions, and the
+rows came 50 to 90 ps apart at SS, against 24 ps with its own tree, with
+more hold cells and less setup slack. The insertion delay was no shorter
+either way, because the partitions' own insertion delay of about 215 ps at SS
+sets it. The trunk was therefore taken out (runs/r08_top_clock.rst). The
+SRAM clock pins of a partition each get a buffer of their own beside the
+macro, fed from the net above the nearest register leaf, because the 25 fF
+pins hung on a leaf slowed it by about 150 ps.
+
+The scan enable of the top is a balanced buffer tree from its pin, one buffer
+for each group of loads at every level, kept from the timing repairs. Every
+one of its loads is five cells from the pin.
 
 ``clk_pm`` drives a small domain, the readout and its synchronizers, in the
 south margin next to its pins, with a tree of its own. It is
@@ -523,6 +532,21 @@ The partition came out about 5% narrower than the estimate of 7.2 for its
 area, and the outline's fixed ratio leaves that width to the west strip,
 which is 29 um rather than 15 um. The strip's registers then fill about a
 third of it, which leaves room for the deal multiplexers and repeaters.
+
+The placed size of both levels is about 238,000 cells, against the 222,000
+of the first plan (runs P7 and T8: 8 x 25,148 and 37,266). The partition
+places about 25,150 cells, close to the 26,000 planned. The top places about
+37,300 against 14,000, because its logic of about 13,600 cells is joined by
+about 14,900 buffers (repeaters and port buffers) and about 8,800 hold
+cells. The first plan counted the logic alone. About 3,900 of the hold cells
+serve the ``in_`` input registers. Their minimum input delay of 0 counts
+from a reference register near the mean clock arrival, which shares no clock
+path with the input register, so the 5% derates act on the whole latency of
+about 280 ps at FF and leave about 50 ps of hold to fill at each bit. The
+largest delay cell gives about 42 ps at FF, so each bit takes about two
+cells. The planned size of the top is therefore about 37,000 cells, and of
+both levels about 238,000. U stays at 8, and no logic was added or removed to
+reach either figure.
 
 8. Power and IR drop
 ====================
@@ -795,7 +819,9 @@ change is a patch in ``eco/`` that make applies to a copy. Its steps are:
 2. On the frozen routed partition, replace every banned instance by an equal
    function of allowed cells. XOR2xp5 and XNOR2xp5 become their x2 forms.
    MAJIxp5 has no allowed cell of its function and becomes MAJx2 with an
-   inverter, or MAJx2 where the driven gate can take the inversion.
+   INVx1 that keeps the old output net. XOR2x2 and XNOR2x2 are taken rather
+   than the x1 forms, since they have the same pins and input capacitance
+   and a smaller footprint.
 3. Legalize, reroute the changed nets locally and repair timing under the
    new RC.
 4. Write the partition's new views, one corner in a session.
@@ -852,9 +878,11 @@ configuration               packets in mid-stream and back to back, the reserved
 core reset                  ``rst_core_n`` alone in mid-traffic, an input in the first cycle
                             taken after it, a readout request during it, a 1 ns pulse
                             during a readout
-readout reset               ``rst_pm_n`` alone during a readout, a request in the first cycle
-                            after it, then a readout of the unread snapshot with the totals
-                            checked
+readout reset               ``rst_pm_n`` alone during a readout, swept over the window from a
+                            request to its first word and the cycles after ``pm_last``, a
+                            request in the first cycle after it, then a readout of the
+                            unread snapshot with each snapshot held to one copy of both
+                            counters
 readout                     a snapshot in a cycle with nonzero increments, ``pm_req`` held
                             at 1, totals checked against the model
 ==========================  ==================================================================
@@ -899,6 +927,10 @@ SLVT share                     25% of cells at most, at each level
 banned cells                   count in the frozen netlists (well above zero) and in the ECO
                                netlists (zero)
 ECO placement                  macro placement unchanged from the frozen database
+kit update                     stops on a layer that it must scale and does not find
+pin order                      every pin placed from the pin order file, on its edge
+ECO equivalence                the ECO netlist against the frozen netlist, by the equivalence
+                               tool
 =============================  =====================================================================
 
 A miss of any of them stands in ``signoff/pending`` with its figure until it
