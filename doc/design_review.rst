@@ -211,3 +211,49 @@ alone, with nothing run. The following table lists its two findings.
 
 Later work that changes the architecture is reviewed in the same way and
 added here.
+
+4. Plan changes after layout
+============================
+
+The following changes to the plan came from sign-off runs of the layout.
+They have not had a review of their own as in sections 1 and 3. The
+following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - Each partition draws 43.8 mW, not 19 to 20 mW, and the instance
+       382 mW. The planned M8 and M9 mesh of 1.6 um straps at 20 um pitch
+       then dropped 7.0% on VDD and 7.8% on VSS from the bump sites, against
+       the top's 2.0% share.
+     - high
+     - The mesh takes straps of 0.96 um at 4 um pitch, a quarter of both
+       layers for each rail, with the bump sites unchanged (specification,
+       section 8.2).
+     - IR drop check of ``signoff run`` on the top.
+   * - L2
+     - The top's drop analysis places a block's current at the middle of each
+       of its pin shapes, so each of the partition's ten 169 um M6 supply
+       straps took 6.25 mA at one point.
+     - medium
+     - The partition's abstract gives each supply strap as one shape for each
+       M5 strap of its rail that crosses it, where the current enters. The
+       metal is unchanged.
+     - IR drop check of ``signoff run`` on the top, with the partition's
+       abstract of the same run.
+   * - L3
+     - The partition's global route of run P5 ended with 17 gcell edges over
+       capacity beside the read pins of the second SRAM pair, where the
+       lookup multiplexers' east-west wiring is densest (finding R8).
+     - medium
+     - The second pair is centred at 0.59 of the width rather than 0.65, and
+       the SRAM pin edges lie on the global router's grid.
+     - Global route of the partition: 11 edges remain in run P7, one or two
+       tracks each, and R8 stays open.
