@@ -15,7 +15,8 @@ and its figures at that stage. Slack is the worst at SS (setup) or FF (hold),
 in ps, from the flow's own timer unless the stage is sign-off. Overflow is
 the global router's count of tracks over capacity. DRC is the router's
 violation count after detailed routing. Area is the standard-cell area in
-um2 (macros aside). A dash means the stage had no such figure.
+um2 (macros aside). A dash means that the figure was not taken at that
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +143,113 @@ um2 (macros aside). A dash means the stage had no such figure.
      - --
      - --
      - r04_bench_mutants.rst
+   * - P6
+     - chase_dec
+     - 845f7dc
+     - sign-off, SIGNOFF PASS
+     - 0 (+69.9)
+     - 0
+     - +6.6
+     - 8 edges
+     - 0
+     - --
+     - r07_partition_closure.rst
+   * - P7
+     - chase_dec
+     - 58855c6
+     - sign-off, SIGNOFF PASS
+     - 0 (+59.0)
+     - 0
+     - +8.3
+     - 11 edges
+     - 0
+     - --
+     - r07_partition_closure.rst
+   * - T4
+     - sdfec
+     - 07c0e46
+     - route, partition P5 views
+     - 0 (+63.4)
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - --
+     - r08_top_clock.rst
+   * - T5
+     - sdfec
+     - 12bc7d6
+     - route, clock trunk
+     - 0 (+117.6)
+     - 0
+     - -3.7
+     - --
+     - --
+     - --
+     - r08_top_clock.rst
+   * - T6
+     - sdfec
+     - f3ab9cc
+     - route, clock trunk
+     - 0 (+30.1)
+     - 0
+     - +10.5
+     - --
+     - --
+     - --
+     - r08_top_clock.rst
+   * - T7
+     - sdfec
+     - a230713
+     - route, tree builder's tree
+     - 0 (+138.7)
+     - 0
+     - +12.6
+     - --
+     - --
+     - --
+     - r08_top_clock.rst
+   * - T8
+     - sdfec
+     - c099cc0
+     - sign-off timing
+     - 0 (+156.0)
+     - 0
+     - +7.3
+     - --
+     - 0
+     - --
+     - r08_top_clock.rst
+   * - F2
+     - both
+     - 428dccc
+     - flat timing of T4 with P5
+     - 0 (+63.8)
+     - 0
+     - +1.4
+     - --
+     - --
+     - --
+     - r09_views_flat.rst
+   * - E1
+     - chase_dec_eco
+     - bdc8d3e
+     - sign-off, record alone fails
+     - 0 (+68.1)
+     - 0
+     - +5.5
+     - --
+     - 0
+     - 3,499
+     - r10_eco.rst
+   * - E2
+     - sdfec_eco
+     - bdc8d3e
+     - sign-off timing
+     - 0 (+69.1)
+     - 0
+     - +4.7
+     - --
+     - 0
+     - --
+     - r10_eco.rst
