@@ -14,10 +14,11 @@ M4 to M7. It was taken by the ECO stage (``make eco-chase_dec``,
 commit 07c0e46, first on the partition and then on the top with the ECO
 partition's views. Run E1 is the partition's ECO and run E2 the top's. The
 updated layer RC, extraction rules and don't-use list were those written by
-the kit update (``make kit-update``), whose rules this tree does not hold
-yet, and the sign-off configurations signoff/chase_dec_eco.toml and
-signoff/sdfec_eco.toml were read in their draft state from outside this
-tree.
+the kit update (``make kit-update``) as then drafted, and so were the sign-off
+configurations signoff/chase_dec_eco.toml and signoff/sdfec_eco.toml. Both
+were committed afterwards with the same content that these runs read. The
+closing run repeats the ECO on the frozen databases of that run
+(runs/r11_closure.rst).
 
 1. Method
 =========
@@ -37,7 +38,9 @@ changed or whose cells moved are removed, and the router takes them up
 again by incremental global and detailed routing. The layout is then
 extracted with the updated rules, and rounds of setup and hold repair
 follow only while the worst slack is below the stage's margins (10 ps of
-setup, and 6 ps of hold in the partition and 2 ps at the top). Fill cells
+setup, and 6 ps of hold in the partition and 2 ps at the top in these runs;
+the top's margin was raised to 6 ps once the frozen top kept 10 ps of hold
+in its own flow). Fill cells
 and the supply connections are put back, and the flow's report and GDS
 steps write the final database, netlist, SPEF and merged GDS.
 
