@@ -16,9 +16,9 @@ partition's views. Run E1 is the partition's ECO and run E2 the top's. The
 updated layer RC, extraction rules and don't-use list were those written by
 the kit update (``make kit-update``) as then drafted, and so were the sign-off
 configurations signoff/chase_dec_eco.toml and signoff/sdfec_eco.toml. Both
-were committed afterwards with the same content that these runs read. The
-closing run repeats the ECO on the frozen databases of that run
-(runs/r11_closure.rst).
+were committed afterwards, and were not compared with the drafts. The
+closing run repeats the ECO from the committed files on the frozen databases
+of that run (runs/r11_closure.rst).
 
 1. Method
 =========
