@@ -243,7 +243,7 @@ $(call step,views-chase_dec_eco):    $(call step,eco-chase_dec)
 $(call step,eco-sdfec):              $(call step,final-sdfec) $(call step,views-chase_dec_eco)
 $(call step,equiv-eco-chase_dec):    $(call step,eco-chase_dec)
 $(call step,equiv-eco-sdfec):        $(call step,eco-sdfec) $(call step,equiv-eco-chase_dec)
-$(call step,signoff-chase_dec_eco):  $(call step,views-chase_dec_eco) $(call step,signoff-chase_dec)
+$(call step,signoff-chase_dec_eco):  $(call step,views-chase_dec_eco)
 $(call step,signoff-sdfec_eco):      $(call step,eco-sdfec) $(call step,signoff-chase_dec_eco)
 $(call step,handoff):                $(foreach name,$(filter signoff-%,$(SIGNOFF_FROZEN) $(SIGNOFF_ECO)),$(call step,$(name)))
 
