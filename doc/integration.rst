@@ -70,8 +70,11 @@ south  ``clk_pm``, ``rst_pm_n``, ``pm_req``,   east of the middle, in that order
        ``scan_out`` (9)
 =====  ======================================  ==================================================
 
-The exact pin positions are fixed with the outline at RTL freeze and are
-handed over as the block's pin order with its databases.
+The exact pin positions are fixed with the outline at RTL freeze. They are
+kept in the pin order files flow/sdfec/pin_order.tcl and
+flow/chase_dec/pin_order.tcl, which give every pin's edge and place in order
+and which the layout's pin scripts read. Both are handed over with the
+databases (section 8), and the ECO keeps them.
 
 4. Clocks and resets
 ====================
@@ -93,7 +96,20 @@ crossing between them is synchronized inside the block. The block's clock
 trees start at its clock pins, and its Liberty views carry the insertion
 delay. The port budgets of section 5 count from the mean clock arrival at the
 block's registers, so the chip's clock to the equalizer and to the outer RS
-decoder must be balanced against that arrival.
+decoder must be balanced against that arrival. The following table gives the
+mean arrivals of the release run, at the block's own registers and inside a
+partition from its clock pin.
+
+=====================================  ==========  ==========  ==========
+Mean ``clk_core`` arrival              SS          TT          FF
+=====================================  ==========  ==========  ==========
+block registers, frozen                431.1 ps    323.3 ps    262.3 ps
+block registers, ECO                   443.7 ps    332.4 ps    269.7 ps
+partition registers, from its pin      201.1 ps    145.9 ps    115.0 ps
+=====================================  ==========  ==========  ==========
+
+Every register on a port path lies within 17.5 ps of that mean at every
+corner, against the 30 ps that the block keeps.
 
 4.2 Resets
 ----------
@@ -117,6 +133,21 @@ shortest core reset seen by the clk_pm side    any pulse, 1 ns included
 Each clock must run for its own reset to be released. No port accepts a
 transfer while the logic behind it is in reset. During scan shift the reset
 pins are held high.
+
+4.3 Readout
+-----------
+
+The performance monitor reads the corrected-bit and failure counters on
+``clk_pm``. A request is taken at a rising ``clk_pm`` edge with ``pm_req``
+and ``pm_ready`` both 1. The block then sends six 16-bit words on
+consecutive cycles on ``pm_data``, with ``pm_valid`` high and ``pm_last`` on
+the sixth: the corrected-bit count and then the failure count, each 48 bits,
+least significant word first. The first word comes at most 12 ``clk_pm``
+cycles after the request, and ``pm_ready`` rises again at most 8 cycles
+after ``pm_last``. A request while ``pm_ready`` is 0 is ignored. A readout
+that a reset drops is sent again in full by the next request, so no count is
+lost. Section 4.2 of the interface document gives the transfer in full, and
+section 5 what each reset does to it.
 
 5. Port timing
 ==============
@@ -144,10 +175,11 @@ registers stand at the pins.
 ========
 
 The supplies are VDD and VSS at 0.70 V nominal, 0.63 V at the slow corner and
-0.77 V at the fast corner. One instance draws 160 to 175 mW at 1.0 GHz, 1.4
-to 1.6 W/mm2 (estimate, from cell counts and 2 mW an SRAM macro). The
-sustained workload of the testbench replaces this estimate once the layout
-exists.
+0.77 V at the fast corner. On the testbench's sustained workload at TT one
+instance draws 379.7 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
+the release run: 43.4 mW in each of the eight partitions and 32.3 mW in the
+block's own cells. The SRAMs' share rests on their typical-only view and
+2 mW a macro, and is an estimate. The ECO block draws about 1% more.
 
 The block's static IR drop limit is 3% per rail, from the bump sites to the
 cells, shared as 2.0% at the block's top level and 1.0% in a partition. It
@@ -163,8 +195,12 @@ drop outside the block               the chip's own, not part of the 3%
 ===================================  ==========================================================
 
 The block's drop is computed with each bump site as a source over its pad
-area on the M9 straps. Sites 50 um apart, or sources at single points, are
-expected to exceed the top level's share at this power density.
+area on the M9 straps. In the release run the top level dropped 1.14% on
+VDD and 1.10% on VSS, and a partition 0.83%, within the 3% in all. The bump
+sites of the release run are listed under ``[power]`` in signoff/sdfec.toml:
+a VDD site every 40 um in both directions, with its first at x = 15.08 um,
+and each VSS site 10 um west and 20 um north of a VDD site. The M9 mesh has
+a strap of its rail under every such column.
 
 7. Test
 =======
@@ -173,30 +209,68 @@ The block is full scan, with nine chains of one clock each. Chains 0 to 7 run
 on ``clk_core`` and chain 8 on ``clk_pm``. They shift at 100 MHz with
 ``scan_en`` at 1 and both clocks at 10.0 ns. ``scan_en`` must be 0 in
 functional operation. Every chain inverts at each flip-flop, so a chain's
-output is its input inverted once for every flip-flop on it. Chains 0 to 7
-hold 4,276, 4,117, 4,115, 4,110, 4,276, 4,116, 4,114 and 4,110 flip-flops,
-and chain 8 holds 112.
+output is its input inverted once for every flip-flop on it. In the release
+run chains 0 to 7 hold 4,276, 4,117, 4,113, 4,112, 4,276, 4,117, 4,112 and
+4,111 flip-flops, and chain 8 holds 112. The ECO keeps every chain.
 
 8. Hand-off views
 =================
 
-The Makefile builds the following views from the routed databases once the
-layout exists. Both the frozen and the ECO databases are handed over, with the
-pin order and the runs record.
+``make handoff`` builds the views below from the routed databases of both
+levels, frozen and after the ECO, into build/handoff/frozen/LEVEL and
+build/handoff/eco/LEVEL. Each folder holds a manifest (MANIFEST.sha256) of
+its files. The runs record (runs/) goes with them. The following table gives
+the files of one level.
 
-==============  ===============================================================
-View            Content
-==============  ===============================================================
-GDS             the merged layout of the block
-LEF             abstract with outline, pins, obstructions and M9 supply straps
-Liberty         one view for each of SS, TT and FF
-netlist         Verilog of the block's top level and of the partition
-SPEF            parasitics of each level at each corner
-SDC             constraints of the functional and the shift modes
-==============  ===============================================================
+=========================  ===============================================================
+File                       Content
+=========================  ===============================================================
+LEVEL.gds                  the merged layout
+LEVEL.lef                  abstract with outline, pins, obstructions and supply straps
+LEVEL_slow.lib,            Liberty at SS, TT and FF, each written in a session of its own
+LEVEL_typical.lib,
+LEVEL_fast.lib
+LEVEL.v                    the routed netlist
+LEVEL_slow.spef,           parasitics at each corner, as the sign-off run extracted them
+LEVEL_typical.spef,
+LEVEL_fast.spef
+LEVEL_func.sdc,            constraints of the functional and the shift modes
+LEVEL_shift.sdc
+pin_order.tcl              the level's pin order
+MANIFEST.sha256            checksums of the files above
+=========================  ===============================================================
 
 The kit's ``fakeregfile_64x64`` has no layout, so the GDS holds the 32 SRAM
 macros as empty cells. The Liberty views are written one corner in a session,
 so that the fast view carries the fast clock to output. They are written from
 constraints without a driving cell on the clock port, which would otherwise
 add about 25 ps to every arc.
+
+The supply pins of the partition's abstract are its M6 straps, each given as
+one shape for each M5 strap of its rail that crosses it. The metal is
+continuous, and a drop analysis that places a block's current at the middle
+of each pin shape then sees it where the partition's own straps take it.
+
+9. Late kit update (ECO)
+========================
+
+The ECO database of each level replaces the frozen one in the chip. It keeps
+the outline, the pins and their order, and the placement of the partitions
+and SRAMs, so the chip floorplan, the bump plan and the pin connections do
+not change. The following table gives what it changes.
+
+=====================================  ========================================================
+Item                                   Change
+=====================================  ========================================================
+XOR2xp5, XNOR2xp5                      replaced by XOR2x2 and XNOR2x2 of the same Vt
+MAJIxp5                                replaced by MAJx2 of the same Vt and an INVx1
+wire capacitance                       extracted with the kit update's rules, 12% more on M1
+                                       to M3 and 8% more on M4 to M7
+timing repair                          only where slack fell below 10 ps of setup or 6 ps of
+                                       hold at either level
+netlist                                proved equivalent to the frozen netlist, scan included
+views                                  written again from the ECO layout and its parasitics
+=====================================  ========================================================
+
+Its timing views and parasitics are those of the updated kit, so the chip
+must time the ECO block with the updated kit as well.
