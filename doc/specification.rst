@@ -710,6 +710,9 @@ free utilization in every partition         6 points        larger replacement c
 SLVT cells at each level                    25% at most     the specification's limit, LVT unrestricted
 hold slack of the partition alone           6 ps or more    flat timing reads hold inside a partition
                                                             a few ps worse than the partition alone
+hold slack of the top                       6 ps or more    the same reserve; the top's flow repairs
+                                                            to 10 ps, since the routed top loses up
+                                                            to 4 ps against its global route
 latency                                     20 of 24        four cycles held back for closure
 ==========================================  ==============  ==================================================
 
