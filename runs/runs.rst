@@ -253,3 +253,69 @@ stage.
      - 0
      - --
      - r10_eco.rst
+   * - P8
+     - chase_dec
+     - 575994b
+     - sign-off, SIGNOFF PASS
+     - 0 (+59.0)
+     - 0
+     - +8.3
+     - 11 edges
+     - 0
+     - 3,410
+     - r11_closure.rst
+   * - T9
+     - sdfec
+     - 575994b
+     - sign-off, SIGNOFF PASS
+     - 0 (+89.4)
+     - 0
+     - +5.8
+     - 6 edges
+     - 0
+     - 4,892
+     - r11_closure.rst
+   * - F3
+     - both
+     - 575994b
+     - flat timing of T9 with P8
+     - 0 (+70.1)
+     - 0
+     - +4.8
+     - --
+     - --
+     - --
+     - r11_closure.rst
+   * - E3
+     - chase_dec_eco
+     - 575994b
+     - sign-off, SIGNOFF PASS
+     - 0 (+57.9)
+     - 0
+     - +8.4
+     - --
+     - 0
+     - 3,467
+     - r11_closure.rst
+   * - E4
+     - sdfec_eco
+     - 575994b
+     - sign-off, SIGNOFF PASS
+     - 0 (+56.7)
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 4,893
+     - r11_closure.rst
+   * - F4
+     - both
+     - 575994b
+     - flat timing of E4 with E3
+     - 0 (+36.0)
+     - 0
+     - +6.8
+     - --
+     - --
+     - --
+     - r11_closure.rst
