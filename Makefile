@@ -380,19 +380,51 @@ CI_STEPS = sim-model place-chase_dec check-floorplan-chase_dec check-floorplan-f
            equiv-place-chase_dec early-chase_dec early-sdfec \
            function-chase_dec function-sdfec
 
+# Steps side by side, CI_JOBS at a time, each with a log of its own that
+# is printed in the order above once every step has ended. The steps that
+# work in the partition's flow folder run one after the other, so that
+# no two of them build or read its stages at once. The two function runs
+# start first, as they take longest. The function runs are given 6 and 4
+# cores and the layout steps CI_CORES threads, 14 in all.
+CI_DIR       = $(BUILD_DIR)/ci/steps
+CI_JOBS     ?= 3
+CI_CORES    ?= 4
+CI_PARTITION = $(filter place-chase_dec check-floorplan-chase_dec check-floorplan-fails check-pin-order-fails \
+                 equiv-place-chase_dec early-chase_dec,$(CI_STEPS))
+CI_ORDER     = $(filter function-sdfec function-chase_dec,$(CI_STEPS)) \
+               $(filter-out function-sdfec function-chase_dec,$(CI_STEPS))
+FUNCTION_CORES_chase_dec = 4
+FUNCTION_CORES_sdfec     = 6
+
+ci_step = $(CI_DIR)/$(1).done
+$(foreach index,$(wordlist 2,$(words $(CI_PARTITION)),$(shell seq $(words $(CI_PARTITION)))), \
+  $(eval $(call ci_step,$(word $(index),$(CI_PARTITION))): $(call ci_step,$(word $(shell expr $(index) - 1),$(CI_PARTITION)))))
+
+$(CI_DIR)/%.done:
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	if $(MAKE) -j 1 --no-print-directory $* NUM_CORES=$(CI_CORES) > $(CI_DIR)/$*.log 2>&1; \
+	then result=passed; else result=failed; fi; \
+	echo "$$result after $$(( $$(date +%s) - start )) s" > $@; \
+	echo "==== $* $$(cat $@), at $$(date -u +%H:%M:%S)"
+
 .PHONY: ci function-chase_dec function-sdfec
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "Failed steps:$$failures"; \
+	@rm -rf $(CI_DIR)
+	@echo "==== $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time, from $$(date -u +%H:%M:%S)"
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(foreach name,$(CI_ORDER),$(call ci_step,$(name))) \
+	  || echo "The steps' make stopped early; a step without a result counts as failed"
+	@for name in $(CI_STEPS); do \
+	  echo "==== $$name $$(cat $(CI_DIR)/$$name.done 2>/dev/null || echo 'not run')"; \
+	  cat $(CI_DIR)/$$name.log 2>/dev/null || true; \
+	done
+	@failures="$$(for name in $(CI_STEPS); do grep -q '^passed ' $(CI_DIR)/$$name.done 2>/dev/null || echo $$name; done)"; \
+	failed=$$(echo $$failures | wc -w); passed=$$(( $(words $(CI_STEPS)) - failed )); \
+	[ -z "$$failures" ] || echo "Failed steps: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Sources, bench, coverage and mutants by the sign-off command, each level
 # in a folder of its own
 function-chase_dec function-sdfec: function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD_DIR)/ci/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_$*) --out $(BUILD_DIR)/ci/$*
