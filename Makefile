@@ -318,16 +318,20 @@ flat-timing-eco:
 # Hand-off
 # ======================================================================
 
-# For each level, frozen and after the kit update: GDS, abstract,
-# Liberty at SS, TT and FF, netlist, the sign-off run's parasitics at
-# each corner, the constraints of each mode, the pin order, and a
-# manifest of the files
+# For each level, frozen and after the kit update: the routed database
+# and its DEF, GDS, abstract, Liberty at SS, TT and FF, netlist, the
+# sign-off run's parasitics at each corner, the constraints of each mode,
+# the pin order, and a manifest of the files
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = SS:slow TT:typical FF:fast
 
 # handoff_level LEVEL BUILD OUT: one level's files from build/BUILD
 define handoff_level
 	@rm -rf $(3) && mkdir -p $(3)
+	@[ ! $(BUILD_DIR)/$(2)/final.def -ot $(BUILD_DIR)/$(2)/final.odb ] \
+	  || { echo "build/$(2)/final.def is older than final.odb, so it was not written from it"; exit 1; }
+	cp $(BUILD_DIR)/$(2)/final.odb $(3)/$(1).odb
+	cp $(BUILD_DIR)/$(2)/final.def $(3)/$(1).def
 	cp $(BUILD_DIR)/$(2)/final.gds $(3)/$(1).gds
 	cp $(BUILD_DIR)/$(2)/final.v $(3)/$(1).v
 	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3)/
