@@ -216,15 +216,17 @@ run chains 0 to 7 hold 4,276, 4,117, 4,113, 4,112, 4,276, 4,117, 4,112 and
 8. Hand-off views
 =================
 
-``make handoff`` builds the views below from the routed databases of both
-levels, frozen and after the ECO, into build/handoff/frozen/LEVEL and
-build/handoff/eco/LEVEL. Each folder holds a manifest (MANIFEST.sha256) of
-its files. The runs record (runs/) goes with them. The following table gives
-the files of one level.
+``make handoff`` copies the routed databases of both levels, frozen and
+after the ECO, into build/handoff/frozen/LEVEL and build/handoff/eco/LEVEL,
+and builds the views below from them. Each folder holds a manifest
+(MANIFEST.sha256) of its files. The runs record (runs/) goes with them. The
+following table gives the files of one level.
 
 =========================  ===============================================================
 File                       Content
 =========================  ===============================================================
+LEVEL.odb                  the routed database, in the router's own format
+LEVEL.def                  the same routed layout in DEF 5.8, as the sign-off run read it
 LEVEL.gds                  the merged layout
 LEVEL.lef                  abstract with outline, pins, obstructions and supply straps
 LEVEL_slow.lib,            Liberty at SS, TT and FF, each written in a session of its own
@@ -239,6 +241,17 @@ LEVEL_shift.sdc
 pin_order.tcl              the level's pin order
 MANIFEST.sha256            checksums of the files above
 =========================  ===============================================================
+
+The frozen database is the final database of the level's flow, with fill
+cells and after extraction. The ECO database is the one that the kit update
+wrote, extracted again with the updated rules. Only the router reads these
+databases, because OpenROAD cannot read the router's format. The DEF is
+written from the database in the same step and holds its cells, SRAMs,
+pins, signal wires and supply straps. Both the router and OpenROAD read it
+with the kit's technology and cell LEFs, the LEF of ``fakeregfile_64x64``
+and, at the top, the partition's LEF from the folder of the same kind
+(frozen or ECO). ``make handoff`` stops if a level's DEF is older than its
+database.
 
 The kit's ``fakeregfile_64x64`` has no layout, so the GDS holds the 32 SRAM
 macros as empty cells. The Liberty views are written one corner in a session,
