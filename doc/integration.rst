@@ -253,11 +253,13 @@ and, at the top, the partition's LEF from the folder of the same kind
 (frozen or ECO). ``make handoff`` stops if a level's DEF is older than its
 database.
 
-The kit's ``fakeregfile_64x64`` has no layout, so the GDS holds the 32 SRAM
-macros as empty cells. The Liberty views are written one corner in a session,
-so that the fast view carries the fast clock to output. They are written from
-constraints without a driving cell on the clock port, which would otherwise
-add about 25 ps to every arc.
+The kit has one set of extraction rules, so the three parasitics files of
+a level are the same file under three names. The kit's ``fakeregfile_64x64``
+has no layout, so the GDS holds the 32 SRAM macros as empty cells. The
+Liberty views are written one corner in a session, so that the fast view
+carries the fast clock to output. They are written from constraints
+without a driving cell on the clock port, which would otherwise add about
+25 ps to every arc.
 
 The supply pins of the partition's abstract are its M6 straps, each given as
 one shape for each M5 strap of its rail that crosses it. The metal is
