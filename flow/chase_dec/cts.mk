@@ -7,13 +7,19 @@
 # Tree
 # ======================================================================
 
-# LVT BUFx12 throughout, with clock wires priced on M5. The skew bound
-# keeps the port registers near the mean arrival, which the tree builder
-# would otherwise spend on data paths.
+# LVT buffers, with clock wires priced on M5. The skew bound keeps the
+# port registers near the mean arrival, which the tree builder would
+# otherwise spend on data paths. BUFx16f and BUFx24 serve the upper
+# levels, whose nets span up to 160 um.
 export CTS_CLOCK_LAYER = M5
-export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60 \
-                         -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS        = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                         -max_skew 20 -max_slew 60 -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL     = $(PROJECT_FLOW_DIR)/scripts/cts_prepare.tcl
+
+# Each clock gate gets a copy for every 20 registers, beside them. ICGx4
+# drives 20 clock pins within the slew bound, where ICGx1 needs a buffer.
+export CTS_GATE_GROUP = 20
+export CTS_GATE_CELL  = ICGx4_ASAP7_75t_L
 
 # The SRAM clock pins leave the clock net for the tree builder, and each
 # SRAM gets its own buffer on the register tree next to it afterwards.
