@@ -24,6 +24,20 @@ proc free_clock_net {net} {
 }
 
 # ======================================================================
+# Root buffer
+# ======================================================================
+
+# The tree builder puts its root buffer at the middle of the loads, up to
+# 60 um from the clock pin, and the pin then drives that wire itself. The
+# root moves next to the pin, on the core's lowest row.
+set port [$block findBTerm $::env(PINS_CLOCK)]
+set root [[lindex [[$port getNet] getITerms] 0] getInst]
+lassign [$port getFirstPinLocation] found pin_x pin_y
+$root setLocation [expr {$pin_x - [[$root getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
+detailed_placement
+puts "Clock: root [$root getName] next to the $::env(PINS_CLOCK) pin"
+
+# ======================================================================
 # SRAM clock pins
 # ======================================================================
 
