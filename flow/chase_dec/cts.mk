@@ -23,8 +23,9 @@ export CTS_GATE_CELL  = ICGx4_ASAP7_75t_L
 
 # The SRAM clock pins leave the clock net for the tree builder, and each
 # SRAM gets its own buffer on the register tree next to it afterwards.
-export MACRO_CLOCK_PINS   = wclk rclk
-export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_PINS       = wclk rclk
+export MACRO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_ABOVE_LEAF = 2
 
 # ======================================================================
 # Repair after the tree

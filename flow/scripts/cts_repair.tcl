@@ -42,10 +42,13 @@ puts "Clock: root [$root getName] next to the $::env(PINS_CLOCK) pin"
 # ======================================================================
 
 # Each SRAM gets a clock buffer of its own beside its clock pins, driven
-# from the net that feeds the leaf of the nearest flip-flops on a free
-# branch. The two clock pins load 25 fF each, as much as some fifty
-# flip-flops, and hung on the leaf itself they slowed it and its
-# registers by about 150 ps.
+# from a net above the leaf of the nearest flip-flops on a free branch.
+# The two clock pins load 25 fF each, as much as some fifty flip-flops,
+# and hung on the leaf itself they slowed it and its registers by about
+# 150 ps. Fed from two levels above the leaf, the SRAMs are clocked about
+# one stage before the registers that feed them, which shortens the hold
+# repair at their 312 timed inputs. Their inputs keep over 300 ps of setup
+# slack, and their 218 ps clock-to-output covers hold on the read data.
 set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
@@ -84,11 +87,14 @@ dict for {inst_name pins} $by_macro {
   }
   lassign $best x y leaf
 
-  # The net above the leaf, or the leaf itself if the port drives it
+  # MACRO_CLOCK_ABOVE_LEAF levels above the leaf, or as far as the port
   set feed $leaf
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
+  for {set level 0} {$level < $::env(MACRO_CLOCK_ABOVE_LEAF)} {incr level} {
+    foreach iterm [$feed getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set feed [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
     }
   }
 
