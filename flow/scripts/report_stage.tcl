@@ -67,6 +67,63 @@ to_file $out/${name}_timing.txt {
 }
 
 # ======================================================================
+# Clock tree
+# ======================================================================
+
+# Cells from the clock pin to each sink, and the nets at each level
+proc clock_levels {block port} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set queue  [list [list [[$block findBTerm $port] getNet] 0 ""]]
+  set routes {}
+  set levels {}
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net level route
+    set box   [$net getTermBBox]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      incr loads
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      regsub {_ASAP7_75t_.*} $master "" cell
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} { set output [$other getNet] }
+      }
+      if {[regexp {^(BUF|INV|ICG)} $master] && $output ne ""} {
+        lappend queue [list $output [expr {$level + 1}] "$route $cell"]
+      } else {
+        set kind [expr {[[$inst getMaster] isBlock] ? "SRAM pins" : "registers"}]
+        dict incr routes [format "%-10s %s" $kind [string trim $route]]
+      }
+    }
+    dict lappend levels $level [list $loads [expr {double([$box dx] + [$box dy]) / $dbu}]]
+  }
+  puts "Sinks by the cells from the clock pin"
+  dict for {route count} $routes {
+    puts [format "  %6d  %s" $count $route]
+  }
+  puts "\nNets at each level: count, loads, wire (half perimeter, um), longest"
+  dict for {level nets} $levels {
+    set loads [tcl::mathop::+ {*}[lmap net $nets { lindex $net 0 }]]
+    set wires [lmap net $nets { lindex $net 1 }]
+    puts [format "  %2d  %4d  %5d  %7.1f  %6.1f" $level [llength $nets] $loads \
+      [tcl::mathop::+ {*}$wires] [tcl::mathfunc::max {*}$wires]]
+  }
+}
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+to_file $out/${name}_clock.txt {
+  foreach corner {slow fast} {
+    puts [format "mean register clock arrival, %s: %.1f" $corner [mean_clock_arrival clk_core $corner]]
+  }
+  puts ""
+  clock_levels [ord::get_db_block] clk_core
+}
+
+# ======================================================================
 # Cells
 # ======================================================================
 
