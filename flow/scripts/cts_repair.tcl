@@ -30,8 +30,12 @@ proc free_clock_net {net} {
 # The tree builder puts its root buffer at the middle of the loads, up to
 # 60 um from the clock pin, and the pin then drives that wire itself. The
 # root moves next to the pin, on the core's lowest row.
-set port [$block findBTerm $::env(PINS_CLOCK)]
-set root [[lindex [[$port getNet] getITerms] 0] getInst]
+set port  [$block findBTerm $::env(PINS_CLOCK)]
+set loads [[$port getNet] getITerms]
+set root  [[lindex $loads 0] getInst]
+if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+  utl::error FLW 953 "Clock: the $::env(PINS_CLOCK) pin drives [llength $loads] pins, not one root buffer"
+}
 lassign [$port getFirstPinLocation] found pin_x pin_y
 $root setLocation [expr {$pin_x - [[$root getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
 detailed_placement
