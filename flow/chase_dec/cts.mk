@@ -38,6 +38,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_FLOW_DIR)/scripts/cts_repair.tcl
 export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/chase_dec/flow.sdc
 
-# Setup margin for the kit update, hold margin for flat timing at the top
+# Setup margin for the kit update, hold margin for flat timing at the
+# top. Sign-off read hold at FF 0.6 ps below the flow's own figure in run
+# P9a (+5.7 against +6.3 ps, on a scan input), so the repair keeps 1 ps
+# more than the 6 ps that the partition must hold.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 6
+export HOLD_SLACK_MARGIN  = 7
