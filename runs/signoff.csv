@@ -1,18 +1,18 @@
 name,figure,value
 chase_dec,bench_codewords_per_cycle,4
 chase_dec,bench_latency_cycles,20
-chase_dec,cell_area_um2,3410.09
+chase_dec,cell_area_um2,3398.06
 chase_dec,core_area_um2,8565.75
 chase_dec,die_area_um2,9044.56
 chase_dec,excepted_endpoints,0
 chase_dec,exceptions,2
-chase_dec,hold_slack_ns,0.008335
+chase_dec,hold_slack_ns,0.007134
 chase_dec,period_ns,1
-chase_dec,power_mw,43.4282
-chase_dec,setup_slack_ns,0.059034
+chase_dec,power_mw,43.312
+chase_dec,setup_slack_ns,0.075746
 chase_dec,synth_cells,21880
-chase_dec,timed_endpoints,14616
-chase_dec,wire_length_um,169603
+chase_dec,timed_endpoints,14880
+chase_dec,wire_length_um,164873
 chase_dec_eco,bench_codewords_per_cycle,4
 chase_dec_eco,bench_latency_cycles,20
 chase_dec_eco,cell_area_um2,3466.56
