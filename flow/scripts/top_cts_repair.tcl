@@ -35,6 +35,8 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+source [file join $::env(DESIGN_DIR) .. scripts top_clock_trunk.tcl]
+
 # ======================================================================
 # Port budgets and repair
 # ======================================================================

@@ -14,9 +14,21 @@
 # the data paths and with a skew bound, because every port register
 # must stay near the mean arrival.
 export CTS_CLOCK_LAYER = M5
-export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_L -max_skew 20 -max_slew 60 -no_timing \
+export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_SL -max_skew 20 -max_slew 60 -no_timing \
                          -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL     = $(PROJECT_FLOW_DIR)/scripts/top_cts_prepare.tcl
+
+# The partitions' clock pins hang on a trunk of BUFx12 cells built by
+# script after the tree, with each row buffer 4 um below its pins. The
+# earlier of the register tree and the trunk is then delayed at its
+# root, a buffer at a time, until the top's registers meet the
+# partitions' registers at FF.
+export TOP_TRUNK_CORNER     = fast
+export TOP_TRUNK_BUFFER     = BUFx12_ASAP7_75t_SL
+export TOP_TRUNK_ROOT_Y     = 4.0
+export TOP_TRUNK_BELOW_PIN  = 4.0
+export TOP_TRUNK_DELAY_STEP = 14.0
+export TOP_TRUNK_DELAY_MOST = 16
 
 # A clock net that the tree builder leaves without a buffer is given one
 export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
