@@ -144,7 +144,7 @@ TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl
 # Clock tree
 # ======================================================================
 
-TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_input_hold.tcl \
+TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_input_hold.tcl \
                   flow/scripts/top_cts_repair.tcl \
                   flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS)
 
