@@ -257,3 +257,74 @@ following table lists them.
        the SRAM pin edges lie on the global router's grid.
      - Global route of the partition: 11 edges remain in run P7, one or two
        tracks each, and R8 stays open.
+
+5. Review of the clock structure
+================================
+
+Section 7.5 of the specification was revised for a new ``clk_core``
+structure at the top, a partition trunk beside one register tree, lined up
+at FF, whose figures came from a first layout of the structure (run T10).
+The revised section was reviewed against the requirements alone, before
+the release build, with concrete cases for each sink class, the port
+budgets' reference, the partitions' pins, the clock gates, scan shift and
+``clk_pm``. The following table lists the findings, the fix taken and the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Lined up at FF, the partitions' registers come 25 ps after the top's
+       at SS (365 against 340 ps). A path from a top register into a
+       partition then needs about 68 ps of data delay for hold at SS,
+       against about 30 ps at FF, so a path that just meets hold at FF
+       can miss it at SS.
+     - high
+     - The flow repairs hold at SS and FF, and sign-off times both. The
+       section states the SS gap and its cost. The trunk and the register
+       tree still share only the pin, so no common path is credited
+       across the edges.
+     - Run T10: sign-off slack passed at SS, TT and FF in both modes, and
+       flat timing gives +72.6 ps of hold at SS on the paths into the
+       partitions and +103.1 ps on the paths out. Hold cells on partition
+       inputs are counted by end in runs/r12_release_1_1.rst.
+   * - C2
+     - In shift mode both clocks run at 10 ns on the same trees. A chain
+       that passed from a ``clk_pm`` flip-flop to a ``clk_core`` flip-flop
+       would need about 150 ps of hold at FF.
+     - medium
+     - No change to the design: each chain holds flip-flops of one clock
+       only (chain 8 is the ``clk_pm`` chain). The section now says so.
+     - The scan shift simulation through all nine chains, on the released
+       layout.
+   * - C3
+     - The port register rule read against the mean of all registers of
+       the level puts the ``clk_pm`` port registers, on their own short
+       tree, some 240 ps from that mean.
+     - low
+     - The section gives the mean per clock, as sign-off takes it.
+     - The clocks check of ``signoff run`` on the top.
+   * - C4
+     - The section called the register tree the longer part although its
+       own table gave the partition side longer at SS, gave 22 ps a stage
+       where a stage with its wire takes 35 to 45 ps, and set the line-up
+       tolerance as half a buffer with no number.
+     - low
+     - The text gives the cell and stage delays apart, which side is longer
+       at each corner, and the tolerance as 7 ps at FF.
+     - The line-up script prints the gap at FF and stops with an error when
+       the delay buffers run out.
+   * - C5
+     - The section placed the top's registers up to 280 um from the pin,
+       where the far end of the west strip lies about 460 um away in
+       Manhattan distance.
+     - low
+     - The reach is given as about 460 um.
+     - Placement of run T10 (pin at 205 um, 0 um; west strip 0 to 29 um
+       wide and 279 um tall).

@@ -451,49 +451,106 @@ its south edge.
 --------------
 
 The ``clk_core`` pin is at the south end of the vertical channel, near the
-middle of the south edge. A trunk runs up the vertical channel. At the
-channel below each row, or the south margin for row 0, a branch runs west and
-east to the clock pins of the row's two partitions. Each pin is 96.7 um from
-the trunk (6 um of channel and half of 181.3 um), so the two are equal. The
-branch continues to the strips, where a short spine serves the lane's
-registers.
+middle of the south edge. Two trees start from it. The partition trunk
+carries the clock to the eight partitions' clock pins, and the register
+tree to the top's own registers and clock gates. Each is balanced in its
+own way, and the two are lined up by delay at the root of the earlier one.
+
+The partition trunk is built by script after the register tree. A root
+buffer stands above the pin. The trunk rises in the vertical channel and
+halves twice, as an H in y: a buffer midway between the pins of rows 1 and
+2 feeds a buffer midway between rows 0 and 1 and one midway between rows 2
+and 3, and each of these feeds the two row buffers next to it. A row buffer
+stands in the channel below its row, or in the south margin for row 0, 4 um
+below the partitions' pins. It drives both pins of its row, each at the
+middle of a partition's south edge, 91 um to the west and east. Every
+partition pin is therefore four buffers and nearly the same length of wire
+from the ``clk_core`` pin, so that all rows are balanced together by the
+trunk's shape and not by the tree builder. The trunk's nets are routed at
+double width and double spacing.
+
+The register tree holds the top's registers and clock gates, which the
+script finds by query: 5,162 registers in the west strip (input, deal and
+scan registers), 516 in the east strip (merge and output registers), 444 in
+the south margin (readout side, counters, configuration and resets), and 18
+clock gates. The partitions' clock pins are taken off the clock net before
+the tree builder runs, so that it builds one tree over all of the top's
+registers at once, with the gated branches balanced against the free ones
+and a skew bound of 20 ps.
+
+A partition's registers see the clock at its pin's arrival plus its
+insertion delay, the midpoint of the minimum and maximum clock tree paths of
+its timing view at the pin's slew. The top's registers must meet that on
+average. The script measures both at FF, where the hold delay cells of
+both directions across the partitions' edges are sized, and delays the
+earlier side at its root by whole buffers until the gap is less than half a
+buffer, 7 ps at FF. At SS the top's registers then come earlier than the
+partitions' by about the difference in how the two trees scale between
+corners, 25 ps in run T10. That gap raises the hold need of the paths from
+the top into a partition at SS, which the flow repairs at SS as well as FF,
+and costs setup on the paths out of a partition, which have room for it.
+
+All clock buffers are BUFx12 in SLVT. A buffer with a short load takes
+about 22 ps at SS against 27 ps in LVT, and a stage of the tree with its
+wire takes 35 to 45 ps. The following table gives the latency budget, from
+the placement of run T10 (runs/r12_release_1_1.rst gives the routed
+figures).
+
+==================================================  ==========  ==========
+Part                                                SS          FF
+==================================================  ==========  ==========
+``clk_core`` pin to partition pin (trunk)           161 ps      105 ps
+partition insertion delay (view midpoint)           204 ps      121 ps
+partition registers                                 365 ps      226 ps
+``clk_core`` pin to top registers (register tree)   340 ps      227 ps
+==================================================  ==========  ==========
+
+At FF the two sides meet without a delay buffer, and at SS the partition
+side is 25 ps later. The register tree reaches the far end of the west
+strip, about 460 um of Manhattan distance from the pin, through seven or
+eight buffers, and a gated register through its clock gate and two more
+buffers, so that the free registers are padded to the gated ones. A shorter
+partition insertion delay would leave the register tree alone setting the
+latency, with the partitions delayed at the trunk's root instead.
+
+The port budgets count from a reference register near the mean arrival. The
+timer removes no common-path pessimism between that reference and a capture
+register, although the two share the upper levels of the register tree
+(runs/r12_release_1_1.rst). The hold gap at an input register is therefore
+the 5% derates on both whole latencies, whatever their common path, and the
+structure lowers it by lowering the latency and by keeping the input
+registers at the mean. The common path still counts between registers, for
+example on the scan paths from the input registers to the deal registers.
 
 Sign-off holds every register on a port path within 5% of the period or 30
-ps of the mean clock arrival over all registers of the level, at every corner.
-At the top the mean is set by the west strip, which holds 5,160 of the level's
-about 6,000 registers, so the east strip's output registers are balanced
-against that mean and not against their own. The tree targets 30 ps, which
-meets the rule in either reading and leaves room for drift between corners.
-The same holds inside a partition, between its edge registers and its centre.
-The following table gives the tree's targets.
+ps of the mean clock arrival over all registers of the level on the same
+clock, at every corner. The tree targets 30 ps for ``clk_core``, which meets
+the rule in either reading. At the top the mean is set by the west strip, which holds most of
+the level's registers, so the east strip's output registers are balanced
+against that mean and not against their own. The same holds inside a
+partition, between its edge registers and its centre. The following table
+gives the tree's targets.
 
 ==============================================  ==================================================
 Item                                            Target
 ==============================================  ==================================================
 port registers against the level's mean         within 30 ps, at SS, TT and FF, at both levels
-partition clock pins                            early by the partition's insertion delay, read
-                                                from its timing views
+partition clock pins                            within 5 ps of each other, at SS and FF
+partition registers against the top's mean      within 7 ps at FF
 SRAM clock pins                                 on the register tree of the SRAM column
 gated branches                                  balanced with the free ones to the same target
-trunk and branches                              double width and double spacing
+trunk                                           double width and double spacing
 ==============================================  ==================================================
 
-The partition's registers and the top's registers thus see the clock at the
-same time. Flat timing across both levels checks it (section 12).
-
-As built, the top's tree comes from the tree builder with a skew bound of
-20 ps, which balances the partitions' clock pins against the insertion delay
-of their timing views. It follows the course above, up the vertical channel
-and along the channels. The trunk and row branches of this section were also
-placed by script, with the tree builder below each branch (runs T5 and T6).
-The builder then balanced each row alone against its partitions, and the
-rows came 50 to 90 ps apart at SS, against 24 ps with its own tree, with
-more hold cells and less setup slack. The insertion delay was no shorter
-either way, because the partitions' own insertion delay of about 215 ps at SS
-sets it. The trunk was therefore taken out (runs/r08_top_clock.rst). The
-SRAM clock pins of a partition each get a buffer of their own beside the
+The SRAM clock pins of a partition each get a buffer of their own beside the
 macro, fed from the net above the nearest register leaf, because the 25 fF
 pins hung on a leaf slowed it by about 150 ps.
+
+The earlier plan of this section, a trunk with the tree builder below each
+row branch, was built in runs T5 and T6. The builder then balanced each row
+alone against its partitions, and the rows came 50 to 90 ps apart at SS
+(runs/r08_top_clock.rst). Here the builder never sees a row: the rows are
+balanced by the trunk, and the registers by one tree.
 
 The scan enable of the top is a balanced buffer tree from its pin, one buffer
 for each group of loads at every level, kept from the timing repairs. Every
@@ -504,7 +561,8 @@ south margin next to its pins, with a tree of its own. It is
 asynchronous to ``clk_core``. Every signal between the two domains passes a
 synchronizer wrapper or the qualified snapshot crossing of the interface
 document (section 4.2 there). In shift mode both clocks run at 10.0 ns on the
-same trees.
+same trees. Each scan chain holds flip-flops of one clock only, so no chain
+crosses between the two domains.
 
 7.6 Sizes at RTL freeze
 -----------------------
