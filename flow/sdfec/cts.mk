@@ -7,12 +7,10 @@
 # Tree
 # ======================================================================
 
-# BUFx12 throughout, with clock wires priced on M5. The partitions'
-# clock pins are sinks with their own insertion delay, from the max
-# and min clock tree paths of their timing views, and the tree balances
-# them against the top's registers. The tree is built without regard to
-# the data paths and with a skew bound, because every port register
-# must stay near the mean arrival.
+# BUFx12 in SLVT throughout, with clock wires priced on M5. The tree
+# builder sees the top's registers and clock gates alone, and builds
+# without regard to the data paths and with a skew bound, because every
+# port register must stay near the mean arrival.
 export CTS_CLOCK_LAYER = M5
 export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_SL -max_skew 20 -max_slew 60 -no_timing \
                          -sink_clustering_enable -repair_clock_nets
