@@ -176,10 +176,11 @@ proc partition_mean {corner} {
   expr {$sum / [llength $::partitions]}
 }
 
-# Whichever side is early is delayed at its root by whole buffers: the
-# register tree between the port and the tree's root, or the trunk ahead
-# of its root buffer. It stops once the gap is below half of what the
-# last buffer added.
+# The earlier side is delayed at its root by whole buffers: the register
+# tree between the port and the tree's root, or the trunk ahead of its
+# root buffer. The paths into the partitions are the tighter hold
+# direction at FF, so the top's registers end at or up to one buffer
+# after the partitions' registers, never before them.
 estimate_parasitics -placement
 set target [partition_mean $corner]
 set mean   [register_mean $corner]
@@ -187,11 +188,11 @@ set side   [expr {$mean < $target ? "registers" : "partitions"}]
 set step   $::env(TOP_TRUNK_DELAY_STEP)
 set added  0
 while {1} {
-  set gap [expr {abs($target - $mean)}]
+  set late [expr {$mean - $target}]
   puts [format "Clock: partitions' registers at %.1f ps, top registers at %.1f ps at %s, %d delay buffers on the %s" $target $mean $corner $added $side]
-  if {$gap <= $step / 2.0} break
+  if {$late >= 0 && ($side eq "registers" || $late < $step)} break
   if {$added >= $::env(TOP_TRUNK_DELAY_MOST)} {
-    utl::error FLW 975 "Clock: $added delay buffers leave the levels [format %.1f $gap] ps apart"
+    utl::error FLW 975 "Clock: $added delay buffers leave the top's registers [format %.1f $late] ps after the partitions'"
   }
   set loads {}
   foreach iterm [$port_net getITerms] {
@@ -208,15 +209,10 @@ while {1} {
   incr added
   detailed_placement
   estimate_parasitics -placement
-  set before [expr {$side eq "registers" ? $mean - $target : $target - $mean}]
+  set before $late
   set target [partition_mean $corner]
   set mean   [register_mean $corner]
-  set after  [expr {$side eq "registers" ? $mean - $target : $target - $mean}]
-  set step   [expr {$after - $before}]
-  if {$after > 0} {
-    puts [format "Clock: partitions' registers at %.1f ps, top registers at %.1f ps at %s, %d delay buffers on the %s" $target $mean $corner $added $side]
-    break
-  }
+  set step   [expr {abs($mean - $target - $before)}]
 }
 
 foreach corner {slow fast} {
