@@ -43,10 +43,12 @@ export POST_CTS_TCL           = $(PROJECT_FLOW_DIR)/scripts/top_cts_repair.tcl
 export LAYOUT_SDC_FILE        = $(PROJECT_FLOW_DIR)/sdfec/flow.sdc
 
 # Setup margin for the kit update. The hold margin keeps the 6 ps for
-# flat timing and 4 ps for routing, after which the top read up to 3 ps
-# less hold at FF than at global route.
+# flat timing and 6 ps for routing and extraction: with 10 ps, sign-off
+# read 5.4 and 5.9 ps at FF on scan paths of the input registers, and
+# the flow itself 3 to 5 ps less after detailed routing than at global
+# route.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 12
 
 # Every in_ bit needs a hold cell: its input delay is 0 from the mean
 # register arrival, and the 5% derates on that arrival open 40 to 60 ps
