@@ -317,7 +317,8 @@ run that covers each.
        tolerance as half a buffer with no number.
      - low
      - The text gives the cell and stage delays apart, which side is longer
-       at each corner, and the tolerance as 7 ps at FF.
+       at each corner, and the line-up as the top's registers 0 to one
+       buffer (about 14 ps) after the partitions' at FF.
      - The line-up script prints the gap at FF and stops with an error when
        the delay buffers run out.
    * - C5

@@ -483,12 +483,14 @@ insertion delay, the midpoint of the minimum and maximum clock tree paths of
 its timing view at the pin's slew. The top's registers must meet that on
 average. The script measures both at FF, where the hold delay cells of
 both directions across the partitions' edges are sized, and delays the
-earlier side at its root by whole buffers until the gap is less than half a
-buffer, 7 ps at FF. At SS the top's registers then come earlier than the
-partitions' by about the difference in how the two trees scale between
-corners, 25 ps in run T10. That gap raises the hold need of the paths from
-the top into a partition at SS, which the flow repairs at SS as well as FF,
-and costs setup on the paths out of a partition, which have room for it.
+earlier side at its root by whole buffers. The paths from the deal
+registers into the partitions are the tighter direction, so the top's
+registers end at or up to one buffer (about 14 ps at FF) after the
+partitions' registers, never before them. At SS the two sides then differ
+by about the difference in how the two trees scale between corners, 25 ps
+in run T10. Where that gap puts the partitions later, it raises the hold
+need of the paths into them at SS, which the flow repairs at SS as well as
+FF, and costs setup on the paths out of them, which have room for it.
 
 All clock buffers are BUFx12 in SLVT. A buffer with a short load takes
 about 22 ps at SS against 27 ps in LVT, and a stage of the tree with its
@@ -536,7 +538,7 @@ Item                                            Target
 ==============================================  ==================================================
 port registers against the level's mean         within 30 ps, at SS, TT and FF, at both levels
 partition clock pins                            within 5 ps of each other, at SS and FF
-partition registers against the top's mean      within 7 ps at FF
+partition registers against the top's mean      0 to 14 ps earlier, at FF
 SRAM clock pins                                 on the register tree of the SRAM column
 gated branches                                  balanced with the free ones to the same target
 trunk                                           double width and double spacing
