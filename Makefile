@@ -367,6 +367,13 @@ handoff:
 	@for folder in $(HANDOFF_DIR)/*/*; do (cd $$folder && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.sha256); done
 	@cd $(HANDOFF_DIR) && find . -type f | sort | sed 's|^\./||'
 
+# Hold cells of the routed top by the end that they serve
+.PHONY: hold-cells
+hold-cells: $(BUILD_DIR)/sdfec/final.odb
+	HOLD_DATABASE=$< $(call flow_run,sdfec,scripts/hold_cells.tcl) > $(BUILD_DIR)/sdfec/reports/hold_cells.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/sdfec/reports/hold_cells.log; exit 1; }
+	@grep '^Hold cells' $(BUILD_DIR)/sdfec/reports/hold_cells.log
+
 # The README's picture of the routed top, about 650 pixels wide
 .PHONY: doc-picture
 doc-picture: $(BUILD_DIR)/sdfec/final.odb
