@@ -293,7 +293,7 @@ run that covers each.
      - Run T10: sign-off slack passed at SS, TT and FF in both modes, and
        flat timing gives +72.6 ps of hold at SS on the paths into the
        partitions and +103.1 ps on the paths out. Hold cells on partition
-       inputs are counted by end in runs/r12_release_1_1.rst.
+       inputs are counted by end in runs/r13_release_1_1.rst.
    * - C2
      - In shift mode both clocks run at 10 ns on the same trees. A chain
        that passed from a ``clk_pm`` flip-flop to a ``clk_core`` flip-flop

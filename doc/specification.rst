@@ -471,7 +471,7 @@ double width and double spacing.
 
 The register tree holds the top's registers and clock gates, which the
 script finds by query: 5,162 registers in the west strip (input, deal and
-scan registers), 516 in the east strip (merge and output registers), 444 in
+scan registers), 518 in the east strip (merge and output registers), 442 in
 the south margin (readout side, counters, configuration and resets), and 18
 clock gates. The partitions' clock pins are taken off the clock net before
 the tree builder runs, so that it builds one tree over all of the top's
@@ -487,38 +487,44 @@ earlier side at its root by whole buffers. The paths from the deal
 registers into the partitions are the tighter direction, so the top's
 registers end at or up to one buffer (about 14 ps at FF) after the
 partitions' registers, never before them. At SS the two sides then differ
-by about the difference in how the two trees scale between corners, 25 ps
-in run T10. Where that gap puts the partitions later, it raises the hold
-need of the paths into them at SS, which the flow repairs at SS as well as
-FF, and costs setup on the paths out of them, which have room for it.
+by about the difference in how the two trees scale between corners, from
+8 ps (run T13) to 25 ps (run T10). Where that gap puts the partitions
+later, it raises the hold need of the paths into them at SS, which the
+flow repairs at SS as well as FF, and costs setup on the paths out of
+them, which have room for it.
 
 All clock buffers are BUFx12 in SLVT. A buffer with a short load takes
 about 22 ps at SS against 27 ps in LVT, and a stage of the tree with its
-wire takes 35 to 45 ps. The following table gives the latency budget, from
-the placement of run T10 (runs/r12_release_1_1.rst gives the routed
-figures).
+wire takes 35 to 45 ps. The following table gives the latency budget of the
+release layout (run T13), at placement, where the line-up is made. The
+routed figures are in runs/r13_release_1_1.rst.
 
 ==================================================  ==========  ==========
 Part                                                SS          FF
 ==================================================  ==========  ==========
-``clk_core`` pin to partition pin (trunk)           161 ps      105 ps
-partition insertion delay (view midpoint)           204 ps      121 ps
-partition registers                                 365 ps      226 ps
-``clk_core`` pin to top registers (register tree)   340 ps      227 ps
+``clk_core`` pin to partition pin (trunk and one    202 ps      124 ps
+delay buffer)
+partition insertion delay (view midpoint)           169 ps      109 ps
+partition registers                                 371 ps      233 ps
+``clk_core`` pin to top registers (register tree)   363 ps      240 ps
 ==================================================  ==========  ==========
 
-At FF the two sides meet without a delay buffer, and at SS the partition
-side is 25 ps later. The register tree reaches the far end of the west
+The register tree sets the latency. It reaches the far end of the west
 strip, about 460 um of Manhattan distance from the pin, through seven or
 eight buffers, and a gated register through its clock gate and two more
-buffers, so that the free registers are padded to the gated ones. A shorter
-partition insertion delay would leave the register tree alone setting the
-latency, with the partitions delayed at the trunk's root instead.
+buffers, so that the free registers are padded to the gated ones. The
+partition's insertion delay of 109 ps at FF and the trunk's four buffers
+come to 233 ps, so the trunk takes one delay buffer at its root to end
+7 ps before the top's registers. A shorter insertion delay would therefore
+not shorten the top's latency. At SS the partition side is 8 ps later.
+
+After routing, the mean arrival at the top's registers is 329 ps at SS,
+256 ps at TT and 216 ps at FF, against 431, 323 and 262 ps in release 1.0.
 
 The port budgets count from a reference register near the mean arrival. The
 timer removes no common-path pessimism between that reference and a capture
 register, although the two share the upper levels of the register tree
-(runs/r12_release_1_1.rst). The hold gap at an input register is therefore
+(runs/r13_release_1_1.rst). The hold gap at an input register is therefore
 the 5% derates on both whole latencies, whatever their common path, and the
 structure lowers it by lowering the latency and by keeping the input
 registers at the mean. The common path still counts between registers, for
@@ -527,9 +533,9 @@ example on the scan paths from the input registers to the deal registers.
 Sign-off holds every register on a port path within 5% of the period or 30
 ps of the mean clock arrival over all registers of the level on the same
 clock, at every corner. The tree targets 30 ps for ``clk_core``, which meets
-the rule in either reading. At the top the mean is set by the west strip, which holds most of
-the level's registers, so the east strip's output registers are balanced
-against that mean and not against their own. The same holds inside a
+the rule in either reading. At the top the mean is set by the west strip,
+which holds most of the level's registers, so the east strip's output
+registers are balanced against that mean and not against their own. The same holds inside a
 partition, between its edge registers and its centre. The following table
 gives the tree's targets.
 
@@ -538,15 +544,23 @@ Item                                            Target
 ==============================================  ==================================================
 port registers against the level's mean         within 30 ps, at SS, TT and FF, at both levels
 partition clock pins                            within 5 ps of each other, at SS and FF
+partition registers, cells from the pin         four for most, with the clock gates copied
+                                                for every 20 registers
 partition registers against the top's mean      0 to 14 ps earlier, at FF
-SRAM clock pins                                 on the register tree of the SRAM column
+SRAM clock pins                                 before the registers that feed them
 gated branches                                  balanced with the free ones to the same target
 trunk                                           double width and double spacing
 ==============================================  ==================================================
 
-The SRAM clock pins of a partition each get a buffer of their own beside the
-macro, fed from the net above the nearest register leaf, because the 25 fF
-pins hung on a leaf slowed it by about 150 ps.
+Inside a partition the clock gates of the RTL, up to 512 registers each,
+are copied as ICGx4 cells for every 20 registers, placed among them, so
+that most registers are four cells from the pin, and the root buffer
+stands at the pin. The SRAM clock pins each get a buffer of their own
+beside the macro, fed from two levels above the nearest register leaf, so
+that the 25 fF pins load no leaf and the SRAMs are clocked before the
+registers that feed them (runs/r12_partition.rst). The partition's
+insertion delay is 171 ps at SS and 108 ps at FF at sign-off, against
+200 ps at SS in release 1.0.
 
 The earlier plan of this section, a trunk with the tree builder below each
 row branch, was built in runs T5 and T6. The builder then balanced each row
@@ -837,7 +851,9 @@ Register groups that load on an enable take their clock through the wrapper
 registers, the staging and lookup registers, the snapshot register and
 ``out_data``. The gate's test enable is ``scan_en``, so every gated register
 receives the clock in shift. The enable comes from a register of the same
-clock.
+clock. In the partition the layout copies each gate as an ICGx4 cell for
+every 20 of its registers, with the same enable and test enable, which
+sign-off's equivalence check compares with the RTL (section 7.5).
 
 The flow's timer sees no clock edge through an ICG cell whose test enable is
 held at 1, so the flow leaves gated registers untimed in shift mode. Sign-off
