@@ -512,7 +512,10 @@ partition registers                                 371 ps      233 ps
 The register tree sets the latency. It reaches the far end of the west
 strip, about 460 um of Manhattan distance from the pin, through seven or
 eight buffers, and a gated register through its clock gate and two more
-buffers, so that the free registers are padded to the gated ones. The
+buffers, so that the free registers are padded to the gated ones. In the
+routed layout at SS the clock reaches the third level of the register
+tree, which all registers share, at about 160 to 185 ps, and the registers
+at 300 to 355 ps through two to four more levels and the gates. The
 partition's insertion delay of 109 ps at FF and the trunk's four buffers
 come to 233 ps, so the trunk takes one delay buffer at its root to end
 7 ps before the top's registers. A shorter insertion delay would therefore
