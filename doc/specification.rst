@@ -788,8 +788,10 @@ SLVT cells at each level                    25% at most     the specification's 
 hold slack of the partition alone           6 ps or more    flat timing reads hold inside a partition
                                                             a few ps worse than the partition alone
 hold slack of the top                       6 ps or more    the same reserve; the top's flow repairs
-                                                            to 10 ps, since the routed top loses up
-                                                            to 4 ps against its global route
+                                                            to 12 ps, since the routed top loses 3
+                                                            to 5 ps against its global route and
+                                                            sign-off reads up to 1.3 ps less than
+                                                            the flow (runs T11, T12)
 latency                                     20 of 24        four cycles held back for closure
 ==========================================  ==============  ==================================================
 
