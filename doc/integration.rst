@@ -103,13 +103,22 @@ partition from its clock pin.
 =====================================  ==========  ==========  ==========
 Mean ``clk_core`` arrival              SS          TT          FF
 =====================================  ==========  ==========  ==========
-block registers, frozen                431.1 ps    323.3 ps    262.3 ps
-block registers, ECO                   443.7 ps    332.4 ps    269.7 ps
-partition registers, from its pin      201.1 ps    145.9 ps    115.0 ps
+block registers, frozen                328.7 ps    255.6 ps    216.0 ps
+block registers, ECO                   338.6 ps    263.3 ps    222.4 ps
+partition registers, from its pin      171.4 ps    130.6 ps    107.9 ps
 =====================================  ==========  ==========  ==========
 
-Every register on a port path lies within 17.5 ps of that mean at every
-corner, against the 30 ps that the block keeps.
+Every register on a port path lies within 18.8 ps of that mean at every
+corner, against the 30 ps that the block keeps. Release 1.0 gave 431.1,
+323.3 and 262.3 ps at the block's registers.
+
+Inside the block the clock pin feeds two trees: a trunk to the eight
+partitions' clock pins, which arrive within 1 ps of each other, and one
+tree over the block's own registers and clock gates (specification,
+section 7.5). A partition placed elsewhere, or another block that takes
+the views of ``chase_dec``, must clock its pin early by the partition's
+insertion delay of the table above, which its Liberty views carry as
+minimum and maximum clock tree paths.
 
 4.2 Resets
 ----------
