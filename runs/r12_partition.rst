@@ -14,7 +14,7 @@ derates. Review finding R8 asks for a global route without overflow, where
 release 1.0 (run P8) ended with 11 gcell edges over capacity. Trials of the
 tree were run on the placed layout of P8. Trials of the placement (A to G)
 were judged at global route, and three layouts (P9a, P9b and P9) were taken
-to the end. Run P9 is the sign-off run of commit 0fad0cd, which adds the hold
+to the end. Run P9 is the sign-off run of commit f3cc019, which adds the hold
 margin of section 3, and its views are in build/chase_dec/views.
 
 1. Insertion delay
@@ -330,7 +330,7 @@ On the layout of P9 the project's target check passed (starting and final
 utilization, SLVT share, pin sides, macro orientation, barred cells, routing
 layers, and port registers within 9.4, 7.9 and 6.8 ps of the mean at SS, TT
 and FF), and so did the scan shift simulation through all four chains. A
-rebuild from commit 0fad0cd in the same build folder gave a floorplan equal
+rebuild from commit f3cc019 in the same build folder gave a floorplan equal
 to the byte and left every later stage as it was. Of the CI steps,
 place-chase_dec, check-floorplan-chase_dec, check-floorplan-fails,
 equiv-place-chase_dec and early-chase_dec were run on the placement of P9

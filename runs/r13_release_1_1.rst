@@ -106,7 +106,11 @@ branch alone. Here the builder sees no row.
 2.2 Runs
 --------
 
-Runs T10 to T13 went to the final layout. Figures are at placement (the
+Runs T10 to T13 went to the final layout. T10a and T10b laid out the
+structure of commit 02d1142 on the partition views of release 1.0 (P8),
+before the partition's changes of P9 joined it, and T10a did so with LVT
+buffers lined up at SS, a variant that was not committed. T11, T12 and T13
+are commits 0db368b, 9b0a64f and aec12fb. Figures are at placement (the
 script's lines) and from the flow's timer after extraction, unless marked.
 The target check's mean is over the top's 6,010 ``clk_core`` registers on
 the final parasitics.
@@ -200,7 +204,7 @@ registers rose, and the total fell by 1,424 (15%).
 ============
 
 The partition's two items are recorded in runs/r12_partition.rst (run P9,
-commit 0fad0cd), with the congestion maps before and after. The
+commit f3cc019), with the congestion maps before and after. The
 release run rebuilt the same partition from the RTL, and its final layout
 and timing views came out equal to those of P9, as a rebuild at 8 threads
 in a separate folder had shown before the release run (the router's result

@@ -319,3 +319,69 @@ stage.
      - --
      - --
      - r11_closure.rst
+   * - P9
+     - chase_dec
+     - f3cc019
+     - sign-off, SIGNOFF PASS
+     - 0 (+75.7)
+     - 0
+     - +7.1
+     - 1 edge
+     - 0
+     - 3,398
+     - r12_partition.rst
+   * - T10a
+     - sdfec
+     - --
+     - final, LVT trunk lined up at SS, P8 views
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst
+   * - T10b
+     - sdfec
+     - --
+     - flat timing, SLVT trunk lined up at FF, P8 views
+     - --
+     - --
+     - +8.2
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst
+   * - T11
+     - sdfec
+     - 0db368b
+     - sign-off slack, P9 views
+     - 0 (+125.5)
+     - 0
+     - +5.9
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst
+   * - T12
+     - sdfec
+     - 9b0a64f
+     - sign-off slack
+     - 0 (+159.1)
+     - 0
+     - +5.4
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst
+   * - T13
+     - sdfec
+     - aec12fb
+     - sign-off slack, flat timing +7.1
+     - 0 (+172.6)
+     - 0
+     - +8.3
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst

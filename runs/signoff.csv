@@ -15,47 +15,47 @@ chase_dec,timed_endpoints,14880
 chase_dec,wire_length_um,164873
 chase_dec_eco,bench_codewords_per_cycle,4
 chase_dec_eco,bench_latency_cycles,20
-chase_dec_eco,cell_area_um2,3466.56
+chase_dec_eco,cell_area_um2,3454.92
 chase_dec_eco,core_area_um2,8565.75
 chase_dec_eco,die_area_um2,9044.56
 chase_dec_eco,excepted_endpoints,0
 chase_dec_eco,exceptions,2
-chase_dec_eco,hold_slack_ns,0.008411
+chase_dec_eco,hold_slack_ns,0.007566
 chase_dec_eco,period_ns,1
-chase_dec_eco,power_mw,43.9294
-chase_dec_eco,setup_slack_ns,0.057883
-chase_dec_eco,synth_cells,25148
-chase_dec_eco,timed_endpoints,14616
-chase_dec_eco,wire_length_um,170755
+chase_dec_eco,power_mw,43.8134
+chase_dec_eco,setup_slack_ns,0.027086
+chase_dec_eco,synth_cells,24567
+chase_dec_eco,timed_endpoints,14880
+chase_dec_eco,wire_length_um,166004
 sdfec,bench_codewords_per_cycle,4
 sdfec,bench_latency_cycles,20
-sdfec,cell_area_um2,4892.14
+sdfec,cell_area_um2,4806.5
 sdfec,core_area_um2,107675
 sdfec,die_area_um2,109118
 sdfec,die_aspect,1.4
 sdfec,excepted_endpoints,382
 sdfec,exceptions,12
-sdfec,hold_slack_ns,0.005756
+sdfec,hold_slack_ns,0.008304
 sdfec,max_delays_ns,1
 sdfec,period_ns,1
-sdfec,power_mw,379.745
-sdfec,setup_slack_ns,0.089366
+sdfec,power_mw,378.688
+sdfec,setup_slack_ns,0.172569
 sdfec,synth_cells,13372
 sdfec,timed_endpoints,29691
-sdfec,wire_length_um,551298
+sdfec,wire_length_um,548826
 sdfec_eco,bench_codewords_per_cycle,4
 sdfec_eco,bench_latency_cycles,20
-sdfec_eco,cell_area_um2,4892.76
+sdfec_eco,cell_area_um2,4807.07
 sdfec_eco,core_area_um2,107675
 sdfec_eco,die_area_um2,109118
 sdfec_eco,die_aspect,1.4
 sdfec_eco,excepted_endpoints,382
 sdfec_eco,exceptions,12
-sdfec_eco,hold_slack_ns,0.007064
+sdfec_eco,hold_slack_ns,0.008801
 sdfec_eco,max_delays_ns,1
 sdfec_eco,period_ns,1
-sdfec_eco,power_mw,384.645
-sdfec_eco,setup_slack_ns,0.056664
-sdfec_eco,synth_cells,38287
+sdfec_eco,power_mw,383.577
+sdfec_eco,setup_slack_ns,0.145381
+sdfec_eco,synth_cells,36892
 sdfec_eco,timed_endpoints,29691
-sdfec_eco,wire_length_um,551307
+sdfec_eco,wire_length_um,548834
