@@ -256,7 +256,9 @@ following table lists them.
      - The second pair is centred at 0.59 of the width rather than 0.65, and
        the SRAM pin edges lie on the global router's grid.
      - Global route of the partition: 11 edges remain in run P7, one or two
-       tracks each, and R8 stays open.
+       tracks each. With the SRAM columns capped at 20% density during
+       placement, 1 edge by one track remains in run P9 and the release 1.1
+       run (runs/r12_partition.rst), and R8 stays open.
 
 5. Review of the clock structure
 ================================

@@ -610,20 +610,20 @@ area, and the outline's fixed ratio leaves that width to the west strip,
 which is 29 um rather than 15 um. The strip's registers then fill about a
 third of it, which leaves room for the deal multiplexers and repeaters.
 
-The placed size of both levels is about 238,000 cells, against the 222,000
-of the first plan (runs P7 and T8: 8 x 25,148 and 37,266). The partition
-places about 25,150 cells, close to the 26,000 planned. The top places about
-37,300 against 14,000, because its logic of about 13,600 cells is joined by
-about 14,900 buffers (repeaters and port buffers) and about 8,800 hold
-cells. The first plan counted the logic alone. About 3,900 of the hold cells
-serve the ``in_`` input registers. Their minimum input delay of 0 counts
-from a reference register near the mean clock arrival, which shares no clock
-path with the input register, so the 5% derates act on the whole latency of
-about 280 ps at FF and leave about 50 ps of hold to fill at each bit. The
-largest delay cell gives about 42 ps at FF, so each bit takes about two
-cells. The planned size of the top is therefore about 37,000 cells, and of
-both levels about 238,000. U stays at 8, and no logic was added or removed to
-reach either figure.
+The placed size of both levels is 233,428 cells in release 1.1, against the
+222,000 of the first plan (runs P9 and R13: 8 x 24,567 and 36,892). The
+partition places about 24,600 cells, below the 26,000 planned. The top places
+about 36,900 against 14,000, because its 13,372 synthesized cells are joined
+by about 15,100 buffers (repeaters, port buffers and the clock trees) and
+8,130 hold cells. The first plan counted the logic alone. Of the hold cells,
+4,305 serve the ``in_`` input registers. Their minimum input delay of 0
+counts from a reference register near the mean clock arrival, and the timer
+credits none of the clock path that the two share, so the 5% derates act on
+both whole latencies, about 216 ps each at FF, and leave about 50 ps of hold
+to fill at each bit on the flow's timer. The largest delay cell gives about
+44 ps at FF, so most bits take two cells (2.10 a bit). The planned size of
+the top is therefore about 37,000 cells, and of both levels about 233,000.
+U stays at 8, and no logic was added or removed to reach either figure.
 
 8. Power and IR drop
 ====================
@@ -632,28 +632,29 @@ reach either figure.
 ---------
 
 The following table gives the power of one instance at 1.0 GHz on the
-testbench's sustained workload at TT, from the sign-off runs of the
-partition (run P5) and the top (run T4, power check alone). Each partition
-counts at the power of its own run. The SRAM figures rest on the macro's
-typical-only view and the specification's 2 mW a macro, and are estimates.
+testbench's sustained workload at TT, from the sign-off runs of release 1.1
+(run R13). Each partition counts at the power of its own run. The SRAM
+figures rest on the macro's typical-only view and the specification's 2 mW a
+macro, and are estimates.
 
 =============================================  ==========
 Part                                           mW
 =============================================  ==========
 SRAMs, 4 a partition                                30.3
-partition logic and clock                           13.4
-one partition                                       43.8
-eight partitions                                   350.1
-top cells (clock 3.7, sequential 11.8)              32.2
-total                                              382.3
+partition logic and clock                           13.0
+one partition                                       43.3
+eight partitions                                   346.5
+top cells (clock 3.8, sequential 11.8)              32.2
+total                                              378.7
 =============================================  ==========
 
-Over the 0.109 mm2 die this is 3.5 W/mm2, and about 546 mA a rail at
-0.70 V. The first estimate of this section gave 19 to 20 mW a partition and
-160 to 175 mW in all. It counted 2 mW for each SRAM, where the macro's view
-adds its own internal power of about 5.6 mW a macro to those 2 mW, and it
-gave the logic and clock of both levels 97 to 112 mW, against 139 mW
-measured. The grid below is sized for the measured figure.
+Over the 0.109 mm2 die this is 3.5 W/mm2, and about 541 mA a rail at
+0.70 V. After the ECO the total is 383.6 mW. The first estimate of this
+section gave 19 to 20 mW a partition and 160 to 175 mW in all. It counted
+2 mW for each SRAM, where the macro's view adds its own internal power of
+about 5.6 mW a macro to those 2 mW, and it gave the logic and clock of both
+levels 97 to 112 mW, against 136 mW measured. The grid below is sized for
+the measured figure.
 
 8.2 Grid
 --------
@@ -710,7 +711,7 @@ The top is fed at bump sites modelled as their pad area on the M9 straps,
 at a pitch of 40 um for each rail, 70 sites a rail. The model uses a 16 um
 pad until the chip's bump plan gives its size. The pitch and the pad are part
 of the integration notes. The measured drops of both levels are given in
-the run records (runs/r11_closure.rst).
+the run records (runs/r13_release_1_1.rst for release 1.1).
 
 9. Timing budgets and margins
 =============================
