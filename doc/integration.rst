@@ -185,10 +185,11 @@ registers stand at the pins.
 
 The supplies are VDD and VSS at 0.70 V nominal, 0.63 V at the slow corner and
 0.77 V at the fast corner. On the testbench's sustained workload at TT one
-instance draws 379.7 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
-the release run: 43.4 mW in each of the eight partitions and 32.3 mW in the
-block's own cells. The SRAMs' share rests on their typical-only view and
-2 mW a macro, and is an estimate. The ECO block draws about 1% more.
+instance draws 378.7 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
+the release run of release 1.1: 43.3 mW in each of the eight partitions and
+32.2 mW in the block's own cells. The SRAMs' share rests on their
+typical-only view and 2 mW a macro, and is an estimate. The ECO block draws
+383.6 mW, about 1% more.
 
 The block's static IR drop limit is 3% per rail, from the bump sites to the
 cells, shared as 2.0% at the block's top level and 1.0% in a partition. It
@@ -204,8 +205,8 @@ drop outside the block               the chip's own, not part of the 3%
 ===================================  ==========================================================
 
 The block's drop is computed with each bump site as a source over its pad
-area on the M9 straps. In the release run the top level dropped 1.14% on
-VDD and 1.10% on VSS, and a partition 0.83%, within the 3% in all. The bump
+area on the M9 straps. In the release run the top level dropped 0.79% on
+VDD and 0.84% on VSS, and a partition 0.83%, within the 3% in all. The bump
 sites of the release run are listed under ``[power]`` in signoff/sdfec.toml:
 a VDD site every 40 um in both directions, with its first at x = 15.08 um,
 and each VSS site 10 um west and 20 um north of a VDD site. The M9 mesh has
