@@ -13,7 +13,8 @@ registers, the top's hold at FF below 6 ps, and the specification's trunk,
 which had been built and taken out. This record gives the second attempt at
 them. The partition's insertion delay and its congestion are recorded in
 runs/r12_partition.rst (run P9) and summed up in section 4. Runs T10 to T13
-are layouts of the top that decided the structure. @RELEASE_RUNS@
+are layouts of the top that decided the structure, and run R13 is the
+release run of commit 8261803 (section 5).
 
 1. Common path
 ==============
@@ -205,10 +206,11 @@ registers rose, and the total fell by 1,424 (15%).
 
 The partition's two items are recorded in runs/r12_partition.rst (run P9,
 commit f3cc019), with the congestion maps before and after. The
-release run rebuilt the same partition from the RTL, and its final layout
-and timing views came out equal to those of P9, as a rebuild at 8 threads
-in a separate folder had shown before the release run (the router's result
-does not depend on the thread count here).
+release run rebuilt the same partition from the RTL, and every figure that
+runs/signoff.csv records of its sign-off equals that of P9. A rebuild at 8
+threads in a separate folder, before the release run, had given a final
+layout and timing views byte for byte equal to those of P9, which was laid
+out at 4 threads.
 
 The insertion delay fell from 200.3 ps to 171.4 ps at SS (107.9 ps at FF).
 The tree's 56 clock gates, 14 of which clocked up to 512 registers spread
@@ -234,12 +236,135 @@ FF against the top's 240 ps. The shorter insertion delay did not shorten
 the top's latency: at FF the top's register tree is the longer side, so
 the trunk took one delay buffer instead.
 
-5. Before and after
-===================
+5. Release run
+==============
 
-@TABLE@
+Run R13 ran ``make signoff`` in one piece on a clean clone of commit
+8261803 into an empty build folder, at the flow's default of 8 threads a
+layout step and 4 steps side by side. It started at 12:31:40 and ended at
+14:22:43, and all 33 steps passed. The four verdict lines were::
+
+    SIGNOFF PASS chase_dec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS chase_dec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sdfec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sdfec_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its layouts match P9 and T13: the top's final layout gave the same clock
+arrivals, cell count, sign-off slacks and hold cells (8,130 by end) as T13,
+and the partition's recorded figures equal those of P9. The
+following table sets the frozen figures of R13 against those of R11b.
+Setup is at SS and hold at FF, from the sign-off command unless marked.
+The mean arrival and the port registers come from the project's target
+check over the top's 6,010 ``clk_core`` registers.
+
+=================================================  =================  =================
+Figure                                             R11b (1.0)         R13 (1.1)
+=================================================  =================  =================
+sign-off verdicts                                  4 of 4 PASS        4 of 4 PASS
+top setup                                          +89.4 ps           +172.6 ps
+top hold                                           +5.8 ps            +8.3 ps
+flat timing setup                                  +70.1 ps           +71.6 ps
+flat timing hold                                   +4.8 ps            +7.1 ps
+partition setup                                    +59.0 ps           +75.7 ps
+partition hold                                     +8.3 ps            +7.1 ps
+top mean arrival, SS / TT / FF                     431.1 / 323.3 /    328.7 / 255.6 /
+                                                   262.3 ps           216.0 ps
+port registers to the mean, SS / TT / FF           16.9 / 13.7 /      18.8 / 13.9 /
+                                                   11.7 ps            11.2 ps
+partition insertion delay, SS                      200.3 ps           171.4 ps
+hold cells on the ``in_`` registers                4,827, 2.36 a bit  4,305, 2.10 a bit
+hold cells at the top, all ends                    9,554              8,130
+top placed cells                                   38,287             36,892
+partition placed cells                             25,148             24,567
+top power at TT                                    379.7 mW           378.7 mW
+partition power at TT                              43.4 mW            43.3 mW
+top IR drop, VDD / VSS                             1.14%, 1.10%       0.79%, 0.84%
+partition IR drop                                  0.83%              0.83%
+top SLVT share                                     7.7%               8.8%
+partition global route overflow                    11 edges           1 edge
+=================================================  =================  =================
+
+The top places 1,395 fewer cells: the hold cells fell by 1,424 (section
+3), and all other cells together rose by 29. The top's own cells draw 32.2 mW (clock 3.8 mW, sequential
+11.8 mW, combinational 16.6 mW) and the eight partitions 346.5 mW. The
+sign-off command's own clock latency of the top, 341.1 ps at SS, is its
+figure for the level and is not the target check's mean over the top's
+registers.
+
+The ECO replaced 1,356 barred cells in the partition and 18 at the top,
+and no timing repair was needed at either level, since the ECO stage's
+margins of 10 ps of setup and 6 ps of hold held after the swap: setup went
+from 61.9 to 14.3 ps and hold stayed at 7.3 ps in the partition, and 152.6
+to 132.9 ps and 10.0 to 9.9 ps at the top, on the flow's timer under the
+raised capacitance. Both ECO netlists were proved equal to the frozen ones.
+The following table gives the ECO figures of sign-off and flat timing.
+
+=================================================  =================  =================
+Figure                                             R11b (1.0) ECO     R13 (1.1) ECO
+=================================================  =================  =================
+top setup / hold                                   +56.7 / +7.1 ps    +145.4 / +8.8 ps
+flat timing setup / hold                           +36.0 / +6.8 ps    +14.3 / +7.3 ps
+partition setup / hold                             +57.9 / +8.4 ps    +27.1 / +7.6 ps
+top mean arrival, SS / TT / FF                     --                 338.6 / 263.3 /
+                                                                      222.4 ps
+top power at TT                                    384.6 mW           383.6 mW
+top placed cells                                   --                 36,893
+partition placed cells                             --                 24,963
+=================================================  =================  =================
+
+The partition lost 48.6 ps of setup in the ECO against 1.1 ps in release
+1.0. Its worst path runs from ``u_select.metric_entry[45]`` to
+``u_select.second_minimum[20]`` through two majority cells in series, and
+each MAJIxp5 became a MAJx2 and an inverter (sign-off, ECO partition, SS)::
+
+     0.0605    0.5135 ^ eco_majority_1/Y (MAJx2_ASAP7_75t_R)
+     0.0148    0.5283 v eco_majority_inverter_1/Y (INVx1_ASAP7_75t_R)
+     0.0438    0.5721 v eco_majority_2/Y (MAJx2_ASAP7_75t_R)
+     0.0142    0.5863 ^ eco_majority_inverter_2/Y (INVx1_ASAP7_75t_R)
+     ...
+     0.0397    1.0888 ^ hold2292/Y (HB1xp67_ASAP7_75t_R)
+               0.0271   slack (MET)
+
+The same path is the worst of flat timing after the ECO (+14.3 ps in
+``u_dec1``). It meets timing, and the 40 ps that the frozen design keeps
+for the ECO held as intended. The hold cell at its end comes from the
+partition's hold repair and costs 40 ps here at SS.
 
 6. Open and unchecked
 =====================
 
-@OPEN@
+The following items stay open, each in signoff/pending with its figure.
+
+* Hold cells on the ``in_`` registers. They take 2.10 cells a bit (4,305
+  for 2,048 bits) against the target of one, the second attempt. The cause
+  is in section 3: no common path is credited between the port budgets'
+  reference and an input register, so the derates act on both whole
+  latencies, and one HB4 gives about 44 ps at FF against 50 to 55 ps
+  needed on the flow's timer.
+* Partition congestion (review finding R8). The global route ends with 1
+  gcell edge over capacity by one track, against 11, the second attempt.
+  The traffic across the SRAM row on M6 is the cause left
+  (runs/r12_partition.rst).
+* Placed size. Both levels place 233,428 cells (8 x 24,567 and 36,892)
+  against about 222,000, down from 239,471.
+
+Closed by this job: the top's hold at FF (+8.3 ps at sign-off and +7.1 ps
+in flat timing, frozen; +8.8 ps and +7.3 ps after the ECO, against 6 ps),
+and the specification's clock trunk, which is now built (section 2).
+
+The following went unchecked or was not done:
+
+* The common-path reports of section 1 are of the release 1.0 layout (T9).
+  The release layout's paths were not reported in the same way.
+* T10a is a variant that was not committed, and T10a, T10b, T11 and T12
+  were not kept; their figures come from the runs' own logs as read at the
+  time.
+* The design review of section 5 of doc/design_review.rst was worked on the
+  revised section 7.5 and the requirements alone, before T11 to T13; its
+  findings were entered as found and not reviewed again after them.
+* The top's IR drop fell from 1.14% to 0.84% on the worse rail with the
+  grid and the bump sites unchanged. The cause was not traced.
+* The top's power was measured on the bench's workload at TT only, as the
+  sign-off command does. Of its 1.1 mW drop against R11b, 0.9 mW is in the
+  partitions (0.12 mW each) and 0.1 mW in the top's own cells, and it was
+  not broken down further.

@@ -385,3 +385,69 @@ stage.
      - --
      - --
      - r13_release_1_1.rst
+   * - R13
+     - chase_dec
+     - 8261803
+     - release run, SIGNOFF PASS
+     - 0 (+75.7)
+     - 0
+     - +7.1
+     - 1 edge
+     - 0
+     - 3,398
+     - r13_release_1_1.rst
+   * - R13
+     - sdfec
+     - 8261803
+     - release run, SIGNOFF PASS
+     - 0 (+172.6)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,807
+     - r13_release_1_1.rst
+   * - R13
+     - both
+     - 8261803
+     - flat timing, frozen
+     - 0 (+71.6)
+     - 0
+     - +7.1
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst
+   * - R13
+     - chase_dec_eco
+     - 8261803
+     - release run, SIGNOFF PASS
+     - 0 (+27.1)
+     - 0
+     - +7.6
+     - --
+     - 0
+     - 3,455
+     - r13_release_1_1.rst
+   * - R13
+     - sdfec_eco
+     - 8261803
+     - release run, SIGNOFF PASS
+     - 0 (+145.4)
+     - 0
+     - +8.8
+     - --
+     - 0
+     - 4,807
+     - r13_release_1_1.rst
+   * - R13
+     - both
+     - 8261803
+     - flat timing, ECO
+     - 0 (+14.3)
+     - 0
+     - +7.3
+     - --
+     - --
+     - --
+     - r13_release_1_1.rst
