@@ -285,8 +285,9 @@ partition global route overflow                    11 edges           1 edge
 =================================================  =================  =================
 
 The top places 1,395 fewer cells: the hold cells fell by 1,424 (section
-3), and all other cells together rose by 29. The top's own cells draw 32.2 mW (clock 3.8 mW, sequential
-11.8 mW, combinational 16.6 mW) and the eight partitions 346.5 mW. The
+3), and all other cells together rose by 29. The top's own cells draw
+32.2 mW (clock 3.8 mW, sequential 11.8 mW, combinational 16.6 mW) and the
+eight partitions 346.5 mW. The
 sign-off command's own clock latency of the top, 341.1 ps at SS, is its
 figure for the level and is not the target check's mean over the top's
 registers.
@@ -348,7 +349,7 @@ The following items stay open, each in signoff/pending with its figure.
 * Placed size. Both levels place 233,428 cells (8 x 24,567 and 36,892)
   against about 222,000, down from 239,471.
 
-Closed by this job: the top's hold at FF (+8.3 ps at sign-off and +7.1 ps
+Closed in release 1.1: the top's hold at FF (+8.3 ps at sign-off and +7.1 ps
 in flat timing, frozen; +8.8 ps and +7.3 ps after the ECO, against 6 ps),
 and the specification's clock trunk, which is now built (section 2).
 
