@@ -4,6 +4,14 @@
 # ----------------------------------------------------------------------
 
 # ======================================================================
+# Speed grade
+# ======================================================================
+
+# Part of each partition port budget outside the partition, in ps. A
+# speed grade sets it ahead of this file.
+if {![info exists ::partition_port_outside]} { set ::partition_port_outside 700 }
+
+# ======================================================================
 # clk_core
 # ======================================================================
 
@@ -43,11 +51,11 @@ set_output_delay {*}$core -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0    [get_ports {scan_out[*]}]
 
 # Functional ports keep their budgets
-set_input_delay  {*}$core -max 700 [get_ports {cw_llr[*] cw_valid cw_first cw_start cw_mode[*]}]
+set_input_delay  {*}$core -max $::partition_port_outside [get_ports {cw_llr[*] cw_valid cw_first cw_start cw_mode[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {cw_llr[*] cw_valid cw_first cw_start cw_mode[*]}]
-set_output_delay {*}$core -max 700 [get_ports {dec_data[*] dec_valid dec_start dec_fail dec_flips[*]}]
+set_output_delay {*}$core -max $::partition_port_outside [get_ports {dec_data[*] dec_valid dec_start dec_fail dec_flips[*]}]
 set_output_delay {*}$core -min 0   [get_ports {dec_data[*] dec_valid dec_start dec_fail dec_flips[*]}]
 
 # Released reset, timed as in the functional mode
-set_input_delay {*}$core -max 700 [get_ports rst_core_n]
+set_input_delay {*}$core -max $::partition_port_outside [get_ports rst_core_n]
 set_input_delay {*}$core -min 0   [get_ports rst_core_n]

@@ -4,10 +4,17 @@
 # ----------------------------------------------------------------------
 
 # ======================================================================
+# Speed grade
+# ======================================================================
+
+# Period of clk_core in ps. A speed grade sets it ahead of this file.
+if {![info exists ::clk_core_period]} { set ::clk_core_period 1000 }
+
+# ======================================================================
 # Clocks
 # ======================================================================
 
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $::clk_core_period [get_ports clk_core]
 create_clock -name clk_pm   -period 4000 [get_ports clk_pm]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_pm}]
 set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_pm}]
@@ -74,7 +81,7 @@ set_output_delay {*}$pm -min 0    [get_ports {scan_out[8]}]
 # through the reset synchronizers of each domain, which take them on
 # their asynchronous clears. The bound keeps the raw reset's wires within
 # one clk_core period, and there is no hold relation to any clock.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_pm_n}]
+set_max_delay -ignore_clock_latency $::clk_core_period -from [get_ports {rst_core_n rst_pm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_pm_n}]
 
 # ======================================================================
@@ -85,7 +92,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_pm_n}]
 # synchronizer, or is snapshot data held stable until a synchronized
 # acknowledge, so each is bounded to one clk_core period, well inside the
 # two destination cycles of a synchronizer, and has no hold relation.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_pm]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pm] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $::clk_core_period -from [get_clocks clk_core] -to [get_clocks clk_pm]
+set_max_delay -ignore_clock_latency $::clk_core_period -from [get_clocks clk_pm] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pm]
 set_false_path -hold -from [get_clocks clk_pm] -to [get_clocks clk_core]

@@ -4,6 +4,13 @@
 # ----------------------------------------------------------------------
 
 # ======================================================================
+# Speed grade
+# ======================================================================
+
+# Functional period of clk_core in ps. A speed grade sets it ahead of this file.
+if {![info exists ::clk_core_period]} { set ::clk_core_period 1000 }
+
+# ======================================================================
 # Clocks
 # ======================================================================
 
@@ -73,7 +80,7 @@ set_output_delay {*}$pm -min 0    [get_ports {pm_ready pm_valid pm_last pm_data[
 # through the reset synchronizers of each domain, which take them on
 # their asynchronous clears. The bound keeps the raw reset's wires within
 # one clk_core functional period, and there is no hold relation.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_core_n rst_pm_n}]
+set_max_delay -ignore_clock_latency $::clk_core_period -from [get_ports {rst_core_n rst_pm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_pm_n}]
 
 # ======================================================================
@@ -85,5 +92,5 @@ set_false_path -hold -from [get_ports {rst_core_n rst_pm_n}]
 # a synchronized acknowledge, so each keeps its functional bound and has
 # no hold relation. From clk_pm every crossing ends on a D input that
 # the scan enable deselects, so shift mode has none in that direction.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_pm]
+set_max_delay -ignore_clock_latency $::clk_core_period -from [get_clocks clk_core] -to [get_clocks clk_pm]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pm]

@@ -335,6 +335,9 @@ foreach item $items {
       foreach lib $libraries {
         read_liberty $lib
       }
+      if {[info exists ::env(GRADE_CONSTRAINTS)]} {
+        source $::env(GRADE_CONSTRAINTS)
+      }
       read_sdc $::env(TARGETS_SDC)
       set_propagated_clock [all_clocks]
 

@@ -159,6 +159,10 @@ proc top_mean_arrival {clock} {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
+# A speed grade's period and port budgets come first
+if {[info exists ::env(GRADE_CONSTRAINTS)]} {
+  source $::env(GRADE_CONSTRAINTS)
+}
 if {$view eq "flat" && $::env(FLAT_CLOCKS) eq "propagated"} {
   set sdc_file [open $::env(FLAT_SDC)]
   set sdc [read $sdc_file]

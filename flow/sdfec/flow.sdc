@@ -3,6 +3,10 @@
 # Layout constraints of the decoder top level
 # ----------------------------------------------------------------------
 
+# A speed grade's period and port budgets come first
+if {[info exists ::env(GRADE_CONSTRAINTS)]} {
+  source $::env(GRADE_CONSTRAINTS)
+}
 source [file join $::env(DESIGN_DIR) .. .. constraints sdfec_func.sdc]
 
 # The layout leaves scan_en free, so that the shift paths get their hold
