@@ -6,7 +6,12 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD_DIR := $(CURDIR)/build
+BUILD_DIR := $(CURDIR)/build$(if $(GRADE),/$(GRADE))
+
+# A grade's routed layouts go through a closure ECO before the final
+# stage
+FINAL_SOURCE := $(if $(GRADE),closed,routed)
+
 RTL_FILES := rtl/gf_pkg.sv $(filter-out rtl/gf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Levels
@@ -19,6 +24,7 @@ include flow/dont_use.mk
 include $(sort $(wildcard tools/*.mk))
 include flow/kit.mk
 include flow/eco.mk
+include flow/grade.mk
 
 .PHONY: FORCE
 FORCE:
@@ -47,11 +53,11 @@ endef
 # Synthesis
 # ======================================================================
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/dont_use.mk
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/dont_use.mk $(GRADE_SDC) $(GRADE_KIT_FILES)
 
 define synth_rules
-$(BUILD_DIR)/$(1)/synth.stamp: FORCE
-	$$(call stamp,$(SYNTH_INPUTS) constraints/$(1)_func.sdc,$(TOOL_VERSIONS) $($(1)_BLACKBOXES))
+$(BUILD_DIR)/$(1)/synth.stamp: $(GRADE_KIT_FILES) FORCE
+	$$(call stamp,$(SYNTH_INPUTS) constraints/$(1)_func.sdc,$(TOOL_VERSIONS) $($(1)_BLACKBOXES)$(if $(GRADE), grade $(GRADE)))
 
 $(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth.stamp
 	$$(call synthesize,$(1))
@@ -80,13 +86,13 @@ VIEW_SCRIPTS_PARTITION = flow/scripts/block_lef.tcl flow/scripts/block_timing.tc
 define layout_rules
 $(BUILD_DIR)/$(1)/floorplan.stamp: $(BUILD_DIR)/$(1)/synth/$(1).v FORCE
 	$$(call stamp,$$< $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(1)/*.tcl) flow/$(1)/flow.sdc \
-	  constraints/$(1)_func.sdc flow/common.mk flow/$(1)/config.mk tools/flow.mk,$(TOOL_VERSIONS))
+	  constraints/$(1)_func.sdc flow/common.mk flow/$(1)/config.mk tools/flow.mk $(GRADE_SDC) $(GRADE_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/floorplan.odb: $(BUILD_DIR)/$(1)/floorplan.stamp
 	$$(call floorplan,$(1))
 
 $(BUILD_DIR)/$(1)/place.stamp: $(BUILD_DIR)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$$< $(PLACE_SCRIPTS) flow/$(1)/place.mk tools/flow.mk,$(TOOL_VERSIONS))
+	$$(call stamp,$$< $(PLACE_SCRIPTS) flow/$(1)/place.mk tools/flow.mk $(GRADE_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/placed.odb: $(BUILD_DIR)/$(1)/place.stamp
 	$$(call place,$(1))
@@ -101,26 +107,26 @@ $(BUILD_DIR)/$(1)/reports/place_timing.txt: $(BUILD_DIR)/$(1)/report.stamp
 # Clock tree, then repair against the port budgets of the tree
 $(BUILD_DIR)/$(1)/cts.stamp: $(BUILD_DIR)/$(1)/placed.odb FORCE
 	$$(call stamp,$$< $(CTS_SCRIPTS) flow/$(1)/cts.mk flow/$(1)/flow.sdc constraints/$(1)_func.sdc \
-	  tools/flow.mk,$(TOOL_VERSIONS))
+	  tools/flow.mk $(GRADE_SDC) $(GRADE_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/cts.odb: $(BUILD_DIR)/$(1)/cts.stamp
 	$$(call clock_tree,$(1))
 
 # Global route, judged before the detailed route starts
 $(BUILD_DIR)/$(1)/groute.stamp: $(BUILD_DIR)/$(1)/cts.odb FORCE
-	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(wildcard flow/$(1)/route.mk) tools/flow.mk,$(TOOL_VERSIONS))
+	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(wildcard flow/$(1)/route.mk) tools/flow.mk $(GRADE_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/groute.odb: $(BUILD_DIR)/$(1)/groute.stamp
 	$$(call global_route,$(1))
 
 $(BUILD_DIR)/$(1)/routed.stamp: $(BUILD_DIR)/$(1)/groute.odb FORCE
-	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(wildcard flow/$(1)/route.mk) tools/flow.mk,$(TOOL_VERSIONS))
+	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(wildcard flow/$(1)/route.mk) tools/flow.mk $(GRADE_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/routed.odb: $(BUILD_DIR)/$(1)/routed.stamp
 	$$(call detail_route,$(1))
 
 # Extraction, final database and GDS
-$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/routed.odb FORCE
+$(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/$(FINAL_SOURCE).odb FORCE
 	$$(call stamp,$$< $(ROUTE_SCRIPTS) tools/flow.mk,$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
@@ -130,7 +136,7 @@ $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
 # GDS, and Liberty at each corner, each written in a session of its own
 # from constraints without driving cells
 $(BUILD_DIR)/$(1)/views.stamp: $(BUILD_DIR)/$(1)/final.odb FORCE
-	$$(call stamp,$$< $(VIEW_SCRIPTS_PARTITION) constraints/$(1)_func.sdc tools/flow.mk,$(TOOL_VERSIONS))
+	$$(call stamp,$$< $(VIEW_SCRIPTS_PARTITION) constraints/$(1)_func.sdc tools/flow.mk $(GRADE_SDC),$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/views/$(1).lef: $(BUILD_DIR)/$(1)/views.stamp
 	$$(call block_views,$(1))
@@ -167,11 +173,11 @@ $(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.odb flow/scripts/picture.tc
 
 # A whole sign-off run of the final layout
 signoff-$(1): $(BUILD_DIR)/$(1)/final.odb
-	signoff run signoff/$(1).toml $(SIGNOFF_RECORD) --out $(BUILD_DIR)/$(1)/signoff
+	signoff run $(call signoff_config,$(1)) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/$(1)/signoff
 
 # Constraints and taps of the placed layout, by the sign-off command
 early-$(1): $(BUILD_DIR)/$(1)/placed.odb
-	signoff run signoff/$(1).toml --early $(BUILD_DIR)/$(1)/placed.def
+	signoff run $(call signoff_config,$(1)) --early $(BUILD_DIR)/$(1)/placed.def
 
 # Picture of the placed layout
 picture-$(1): $(BUILD_DIR)/$(1)/placed.odb
@@ -189,7 +195,7 @@ $(eval $(call layout_rules,chase_dec))
 # The top is not placed yet: its constraints are held on the netlist
 .PHONY: early-sdfec
 early-sdfec: $(BUILD_DIR)/sdfec/synth/sdfec.v
-	signoff run signoff/sdfec.toml --early $<
+	signoff run $(call signoff_config,sdfec) --early $<
 
 # The check must refuse a layout with cw_valid moved to the east edge
 .PHONY: check-floorplan-fails
@@ -230,7 +236,11 @@ SIGNOFF_ECO    = kit-update eco-chase_dec views-chase_dec_eco eco-sdfec equiv-ec
 CHECKS_ECO     = check-barred-fails check-macros-fails equiv-eco-fails check-barred-chase_dec_eco check-barred-sdfec_eco check-macros-chase_dec_eco \
                  check-macros-sdfec_eco check-targets-chase_dec_eco check-targets-sdfec_eco \
                  scan-sim-chase_dec_eco scan-sim-sdfec_eco flat-timing-eco
-SIGNOFF_STEPS  = $(SIGNOFF_FROZEN) $(CHECKS_FROZEN) $(SIGNOFF_ECO) $(CHECKS_ECO) handoff
+SIGNOFF_GRADE  = final-chase_dec-1100 views-chase_dec-1100 final-sdfec-1100 signoff-chase_dec-1100 signoff-sdfec-1100
+CHECKS_GRADE   = check-targets-chase_dec-1100 check-targets-sdfec-1100 scan-sim-chase_dec-1100 scan-sim-sdfec-1100 \
+                 flat-timing-1100 sim-xstate-1100 check-barred-chase_dec-1100 check-barred-sdfec-1100 \
+                 check-macros-chase_dec-1100 check-macros-sdfec-1100
+SIGNOFF_STEPS  = $(SIGNOFF_FROZEN) $(CHECKS_FROZEN) $(SIGNOFF_ECO) $(CHECKS_ECO) $(SIGNOFF_GRADE) $(CHECKS_GRADE) handoff
 
 # Order of the steps
 step = $(STEP_DIR)/$(1).done
@@ -245,12 +255,17 @@ $(call step,equiv-eco-chase_dec):    $(call step,eco-chase_dec)
 $(call step,equiv-eco-sdfec):        $(call step,eco-sdfec) $(call step,equiv-eco-chase_dec)
 $(call step,signoff-chase_dec_eco):  $(call step,views-chase_dec_eco)
 $(call step,signoff-sdfec_eco):      $(call step,eco-sdfec) $(call step,signoff-chase_dec_eco)
-$(call step,handoff):                $(foreach name,$(filter signoff-%,$(SIGNOFF_FROZEN) $(SIGNOFF_ECO)),$(call step,$(name)))
+$(call step,views-chase_dec-1100):   $(call step,final-chase_dec-1100)
+$(call step,final-sdfec-1100):       $(call step,views-chase_dec-1100)
+$(call step,signoff-chase_dec-1100): $(call step,final-chase_dec-1100) $(call step,final-chase_dec)
+$(call step,signoff-sdfec-1100):     $(call step,final-sdfec-1100) $(call step,signoff-chase_dec-1100) $(call step,final-sdfec)
+$(call step,handoff):                $(foreach name,$(filter signoff-%,$(SIGNOFF_FROZEN) $(SIGNOFF_ECO) $(SIGNOFF_GRADE)),$(call step,$(name)))
 
 # Own checks one after the other, once their level is built
 $(call step,$(firstword $(CHECKS_FROZEN))): $(call step,final-sdfec)
 $(call step,$(firstword $(CHECKS_ECO))):    $(call step,eco-sdfec)
-$(foreach list,CHECKS_FROZEN CHECKS_ECO,$(foreach index,$(wordlist 2,$(words $($(list))),$(shell seq $(words $($(list))))), \
+$(call step,$(firstword $(CHECKS_GRADE))):  $(call step,final-sdfec-1100) $(call step,final-sdfec)
+$(foreach list,CHECKS_FROZEN CHECKS_ECO CHECKS_GRADE,$(foreach index,$(wordlist 2,$(words $($(list))),$(shell seq $(words $($(list))))), \
   $(eval $(call step,$(word $(index),$($(list)))): $(call step,$(word $(shell expr $(index) - 1),$($(list)))))))
 
 $(STEP_DIR)/%.done:
@@ -318,7 +333,8 @@ flat-timing-eco:
 # Hand-off
 # ======================================================================
 
-# For each level, frozen and after the kit update: the routed database
+# For each level, frozen, after the kit update and in the 1.1 GHz grade
+# (build/handoff/1100): the routed database
 # and its DEF, GDS, abstract, Liberty at SS, TT and FF, netlist, the
 # sign-off run's parasitics at each corner, the constraints of each mode,
 # the pin order, and a manifest of the files
@@ -334,7 +350,7 @@ define handoff_level
 	cp $(BUILD_DIR)/$(2)/final.def $(3)/$(1).def
 	cp $(BUILD_DIR)/$(2)/final.gds $(3)/$(1).gds
 	cp $(BUILD_DIR)/$(2)/final.v $(3)/$(1).v
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3)/
+	$(foreach mode,func shift,cat $(GRADE_SDC) constraints/$(1)_$(mode).sdc > $(3)/$(1)_$(mode).sdc &&) true
 	$(if $(wildcard flow/$(1)/pin_order.*),cp $(wildcard flow/$(1)/pin_order.*) $(3)/)
 	$(foreach pair,$(HANDOFF_CORNERS),cp $(BUILD_DIR)/$(2)/signoff/parasitics/$(word 1,$(subst :, ,$(pair))).spef \
 	  $(3)/$(1)_$(word 2,$(subst :, ,$(pair))).spef &&) true
@@ -343,7 +359,8 @@ endef
 # top_views BUILD OUT: abstract and Liberty of the routed top, each corner
 # in a session of its own, from constraints without driving cells
 define top_views
-	grep -v '^ *set_driving_cell' constraints/sdfec_func.sdc > $(2)/views.sdc
+	cat $(GRADE_SDC) /dev/null > $(2)/views.sdc
+	grep -v '^ *set_driving_cell' constraints/sdfec_func.sdc >> $(2)/views.sdc
 	BLOCK_DATABASE=$(BUILD_DIR)/$(1)/final.odb BLOCK_VIEW_DIR=$(2) \
 	  $(call flow_run,sdfec,flow/scripts/block_lef.tcl) > $(2)/block_lef.log 2>&1 \
 	  || { tail -20 $(2)/block_lef.log; exit 1; }
@@ -364,6 +381,7 @@ handoff:
 	cp $(BUILD_DIR)/chase_dec_eco/views/chase_dec.lef $(BUILD_DIR)/chase_dec_eco/views/chase_dec_*.lib $(HANDOFF_DIR)/eco/chase_dec/
 	$(call handoff_level,sdfec,sdfec_eco,$(HANDOFF_DIR)/eco/sdfec)
 	$(call top_views,sdfec_eco,$(HANDOFF_DIR)/eco/sdfec)
+	@$(MAKE) --no-print-directory GRADE=1100 handoff-grade HANDOFF_GRADE_DIR=$(HANDOFF_DIR)/1100
 	@for folder in $(HANDOFF_DIR)/*/*; do (cd $$folder && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.sha256); done
 	@cd $(HANDOFF_DIR) && find . -type f | sort | sed 's|^\./||'
 
@@ -388,8 +406,8 @@ doc-picture: $(BUILD_DIR)/sdfec/final.odb
 # Each step runs even when an earlier one failed, so that one run shows
 # every failure. Coverage and mutants join the bench from RTL freeze on.
 CI_STEPS = sim-model place-chase_dec check-floorplan-chase_dec check-floorplan-fails check-pin-order-fails check-kit-fails \
-           equiv-place-chase_dec early-chase_dec early-sdfec \
-           function-chase_dec function-sdfec
+           equiv-place-chase_dec early-chase_dec early-sdfec early-chase_dec-1100 early-sdfec-1100 \
+           function-chase_dec function-sdfec function-chase_dec_1100 function-sdfec_1100
 
 # Steps side by side, CI_JOBS at a time, each with a log of its own that
 # is printed in the order above once every step has ended. The steps that
@@ -404,10 +422,13 @@ CI_PARTITION = $(filter place-chase_dec check-floorplan-chase_dec check-floorpla
                  equiv-place-chase_dec early-chase_dec,$(CI_STEPS))
 CI_ORDER     = $(filter function-sdfec function-chase_dec,$(CI_STEPS)) \
                $(filter-out function-sdfec function-chase_dec,$(CI_STEPS))
-FUNCTION_CORES_chase_dec = 4
-FUNCTION_CORES_sdfec     = 6
+FUNCTION_CORES_chase_dec      = 4
+FUNCTION_CORES_sdfec          = 6
+FUNCTION_CORES_chase_dec_1100 = 4
+FUNCTION_CORES_sdfec_1100     = 4
 
 ci_step = $(CI_DIR)/$(1).done
+$(call ci_step,early-sdfec-1100): $(call ci_step,early-chase_dec-1100)
 $(foreach index,$(wordlist 2,$(words $(CI_PARTITION)),$(shell seq $(words $(CI_PARTITION)))), \
   $(eval $(call ci_step,$(word $(index),$(CI_PARTITION))): $(call ci_step,$(word $(shell expr $(index) - 1),$(CI_PARTITION)))))
 
@@ -436,6 +457,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Sources, bench, coverage and mutants by the sign-off command, each level
-# in a folder of its own
+# in a folder of its own. The grade has the product's RTL and bench, so
+# its configurations run the lock, sources and bench alone.
 function-chase_dec function-sdfec: function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_$*) --out $(BUILD_DIR)/ci/$*
+
+function-chase_dec_1100 function-sdfec_1100: function-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(FUNCTION_CORES_$*) --out $(BUILD_DIR)/ci/$*

@@ -72,3 +72,8 @@ export PDN_TCL     = $(PROJECT_FLOW_DIR)/scripts/pdn.tcl
 
 include $(PROJECT_FLOW_DIR)/chase_dec/place.mk
 include $(PROJECT_FLOW_DIR)/chase_dec/cts.mk
+
+# Settings of a speed grade
+ifneq ($(GRADE),)
+include $(PROJECT_FLOW_DIR)/chase_dec/grade_$(GRADE).mk
+endif

@@ -284,6 +284,7 @@ report_step swap
 set repairs {}
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+set repair_args  [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
 set last_setup -1e30
 set last_hold  -1e30
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
@@ -300,7 +301,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before_insts [snapshot]
   set before_nets  [signal_nets]
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -skip_cell_moves -skip_placing_again -skip_pin_swap
+    -skip_cell_moves -skip_placing_again -skip_pin_swap {*}$repair_args
   set repairs [count_changes $before_insts $repairs]
   legalize $before_insts
   route_changes $before_insts $before_nets

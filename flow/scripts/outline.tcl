@@ -32,19 +32,28 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [master_area $master $dbu]}]
 }
 
-# Core at the starting utilization, rounded up to whole sites and rows
-set core_area [expr {$area * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
-set width     [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
-set height    [expr {$width * $::env(FLOORPLAN_ASPECT)}]
-set width     [expr {ceil($width / $site_width) * $site_width}]
-set height    [expr {ceil($height / $row_height) * $row_height}]
+# Core at the starting utilization, rounded up to whole sites and rows.
+# A speed grade keeps the released outline instead.
+if {[info exists ::env(OUTLINE_DIE_AREA)]} {
+  set ::env(DIE_AREA)  $::env(OUTLINE_DIE_AREA)
+  set ::env(CORE_AREA) $::env(OUTLINE_CORE_AREA)
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set width  [expr {$core_x1 - $core_x0}]
+  set height [expr {$core_y1 - $core_y0}]
+} else {
+  set core_area [expr {$area * 100.0 / $::env(FLOORPLAN_UTILIZATION)}]
+  set width     [expr {sqrt($core_area / $::env(FLOORPLAN_ASPECT))}]
+  set height    [expr {$width * $::env(FLOORPLAN_ASPECT)}]
+  set width     [expr {ceil($width / $site_width) * $site_width}]
+  set height    [expr {ceil($height / $row_height) * $row_height}]
 
-set margin $::env(FLOORPLAN_MARGIN)
-set die_x  [expr {$width + 2 * $margin}]
-set die_y  [expr {$height + 2 * $margin}]
+  set margin $::env(FLOORPLAN_MARGIN)
+  set die_x  [expr {$width + 2 * $margin}]
+  set die_y  [expr {$height + 2 * $margin}]
 
-set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_x $die_y]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+  set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_x $die_y]
+  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+}
 
 puts [format "Outline: %.1f um2 of cells and macros, core %.3f x %.3f um at %.1f%%" \
   $area $width $height [expr {100.0 * $area / ($width * $height)}]]

@@ -79,3 +79,8 @@ include $(PROJECT_FLOW_DIR)/sdfec/place.mk
 include $(PROJECT_FLOW_DIR)/sdfec/cts.mk
 include $(PROJECT_FLOW_DIR)/sdfec/route.mk
 include $(PROJECT_FLOW_DIR)/sdfec/final.mk
+
+# Settings of a speed grade
+ifneq ($(GRADE),)
+include $(PROJECT_FLOW_DIR)/sdfec/grade_$(GRADE).mk
+endif

@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------
+# grade.mk
+# Speed grades of the block
+# ----------------------------------------------------------------------
+
+# make GRADE=1100 TARGET builds TARGET for the 1.1 GHz grade in
+# build/1100, and TARGET-1100 does the same from the product's make. A
+# grade keeps the product's RTL, outline, pins and macro placement, and
+# is built on the updated kit from synthesis on.
+GRADES = 1100
+GRADE ?=
+
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+
+# The product's build, which a grade's checks compare with
+PRODUCT_BUILD_DIR = $(CURDIR)/build
+
+# Period and port budgets, read ahead of each level's constraints
+GRADE_SDC = $(if $(GRADE),constraints/grade_$(GRADE).sdc)
+
+# Cells, wire RC and extraction rules of the updated kit
+GRADE_DONT_USE  = $(if $(GRADE),$(ECO_DONT_USE),$(PROJECT_DONT_USE))
+GRADE_RC        = $(if $(GRADE),$(KIT_LAYER_RC),$(PLATFORM_DIR)/setRC.tcl)
+GRADE_KIT_FILES = $(if $(GRADE),$(KIT_FILES))
+GRADE_FLOW_ARGS = $(if $(GRADE),GRADE=$(GRADE) RCX_RULES=$(KIT_RCX_RULES) LAYER_PARASITICS_FILE=$(KIT_LAYER_RC))
+
+# The flow's constraints and the own checks read the grade's file from
+# the environment
+ifneq ($(GRADE),)
+export GRADE_CONSTRAINTS = $(CURDIR)/$(GRADE_SDC)
+endif
+
+# Flow settings of the grade, by level
+GRADE_FLOW_FILES = $(if $(GRADE),$(wildcard flow/*/grade_$(GRADE).mk))
+
+# Sign-off configuration of a level
+signoff_config = signoff/$(1)$(if $(GRADE),_$(GRADE)).toml
+
+# The four-state run at the grade's period
+ifneq ($(GRADE),)
+CORE_PERIOD = 0.909
+endif
+
+# ======================================================================
+# Targets of a grade
+# ======================================================================
+
+# BUILD_DIR is set from GRADE by the Makefile, so it is not passed on.
+$(foreach grade,$(GRADES),$(eval %-$(grade): ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
+
+# ======================================================================
+# Checks of a grade against the product
+# ======================================================================
+
+# A grade's final netlists must hold none of the barred cells, and its
+# macros must stand where the product's frozen layout has them. Its
+# outline, pins and pin order are held by its sign-off ([frozen]).
+ifneq ($(GRADE),)
+.PHONY: check-barred-chase_dec check-barred-sdfec check-macros-chase_dec check-macros-sdfec
+check-barred-chase_dec:
+	@$(call check_barred,$(BUILD_DIR)/chase_dec/final.v,$(PRODUCT_BUILD_DIR)/chase_dec/final.v)
+
+check-barred-sdfec:
+	@$(call check_barred,$(BUILD_DIR)/sdfec/final.v $(BUILD_DIR)/chase_dec/final.v, \
+	  $(PRODUCT_BUILD_DIR)/sdfec/final.v $(PRODUCT_BUILD_DIR)/chase_dec/final.v)
+
+check-macros-chase_dec check-macros-sdfec: check-macros-%:
+	@$(call check_macros,$*,$(BUILD_DIR)/$*/final.def,$(PRODUCT_BUILD_DIR)/$*/final.def)
+endif
+
+# ======================================================================
+# Hand-off of a grade
+# ======================================================================
+
+# The same files as the product's, with the grade's constraints ahead of
+# each level's in its SDC
+ifneq ($(GRADE),)
+.PHONY: handoff-grade
+handoff-grade:
+	$(call handoff_level,chase_dec,chase_dec,$(HANDOFF_GRADE_DIR)/chase_dec)
+	cp $(BUILD_DIR)/chase_dec/views/chase_dec.lef $(BUILD_DIR)/chase_dec/views/chase_dec_*.lib $(HANDOFF_GRADE_DIR)/chase_dec/
+	$(call handoff_level,sdfec,sdfec,$(HANDOFF_GRADE_DIR)/sdfec)
+	$(call top_views,sdfec,$(HANDOFF_GRADE_DIR)/sdfec)
+endif
+
+# ======================================================================
+# Closure ECO of a grade
+# ======================================================================
+
+# The last misses of a routed level are repaired on its extracted wires
+# by the kit update's ECO script, which finds no barred cell here. Only
+# the ends that miss the margin are repaired: padding the rest took 462
+# hold cells in one partition for 0.6 ps. The top keeps 1 ps above the
+# 6 ps that flat timing asks, since the detailed route of the repaired
+# nets moves hold by about that much.
+CLOSURE_SETUP_MARGIN           = 10
+CLOSURE_HOLD_MARGIN_chase_dec  = 6
+CLOSURE_HOLD_MARGIN_sdfec      = 7
+CLOSURE_ROUNDS                 = 3
+CLOSURE_REPAIR_ARGS            = $(TOP_HOLD_REPAIR_ARGS)
+
+define closure_rules
+$(BUILD_DIR)/$(1)/closed.stamp: $(BUILD_DIR)/$(1)/routed.odb FORCE
+	$$(call stamp,$$< $(BUILD_DIR)/$(1)/routed.sdc flow/eco/eco.tcl $(KIT_FILES) flow/grade.mk,$(TOOL_VERSIONS) \
+	  $(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN_$(1)) $(CLOSURE_ROUNDS) $(CLOSURE_REPAIR_ARGS))
+
+$(BUILD_DIR)/$(1)/closed.odb: $(BUILD_DIR)/$(1)/closed.stamp
+	@rm -rf $(BUILD_DIR)/$(1)/reports/closure
+	@mkdir -p $(BUILD_DIR)/$(1)/reports/closure
+	@echo "Closure ECO of $(1), log in $(BUILD_DIR)/$(1)/reports/closure/closure.log"
+	ECO_FROZEN_DATABASE=$(BUILD_DIR)/$(1)/routed.odb ECO_FROZEN_SDC=$(BUILD_DIR)/$(1)/routed.sdc \
+	  ECO_DONT_USE='$$(strip $$(ECO_DONT_USE))' ECO_BARRED='$(ECO_BARRED)' ECO_REPORT_DIR=$(BUILD_DIR)/$(1)/reports/closure \
+	  ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(CLOSURE_ROUNDS) \
+	  ECO_REPAIR_ARGS='$(CLOSURE_REPAIR_ARGS)' \
+	  $$(call flow_run,$(1),flow/eco/eco.tcl) > $(BUILD_DIR)/$(1)/reports/closure/closure.log 2>&1 \
+	  || { grep -E '^(ECO|Error|\[ERROR)' $(BUILD_DIR)/$(1)/reports/closure/closure.log | tail -30; exit 1; }
+	cp $(call flow_results,$(1))/6_1_fill.odb $(BUILD_DIR)/$(1)/closed.odb
+	cp $(BUILD_DIR)/$(1)/routed.sdc $(BUILD_DIR)/$(1)/closed.sdc
+	@cat $(BUILD_DIR)/$(1)/reports/closure/eco_summary.txt
+endef
+
+ifneq ($(GRADE),)
+$(foreach level,chase_dec sdfec,$(eval $(call closure_rules,$(level))))
+
+.PHONY: closed-chase_dec closed-sdfec
+closed-chase_dec closed-sdfec: closed-%: $(BUILD_DIR)/%/closed.odb
+endif
+
+# ======================================================================
+# Targets of a grade
+# ======================================================================
+
+# The product's frozen netlists keep the barred cells for the kit
+# update, which its targets count. A grade holds none, which
+# check-barred holds.
+ifneq ($(GRADE),)
+TARGETS_ITEMS_chase_dec := $(filter-out cells,$(TARGETS_ITEMS_chase_dec))
+TARGETS_ITEMS_sdfec     := $(filter-out cells,$(TARGETS_ITEMS_sdfec))
+endif
