@@ -55,8 +55,8 @@ check-targets-$(1):
 	@mkdir -p $(CHECK_DIR)/$(1)
 	@rm -f $(CHECK_DIR)/$(1)/targets.failed
 	@echo "Targets of $(1) at stage $$(call latest_stage,$(1))$$(if $$(call left_out,$(1),$$(call latest_stage,$(1))),$$(comma) $$(call left_out,$(1),$$(call latest_stage,$(1))) left out for dates out of flow order)$$(if $$(filter $$(call latest_stage,$(1)),$(STAGES_WITH_TREE)),,$$(comma) skew not asked before the clock tree)$$(if $$(filter $$(call latest_stage,$(1)),$(STAGES_WITH_ROUTES)),,$$(comma) routing layers not asked before routing)"
-	@$$(if $$(filter utilization,$(TARGETS_ITEMS_$(1))),$$(call targets_session,$(1),floorplan,utilization,targets_start),true)
-	@$$(call targets_session,$(1),$$(call latest_stage,$(1)),$(TARGETS_ITEMS_$(1)) \
+	@$$(if $$(filter utilization,$$(TARGETS_ITEMS_$(1))),$$(call targets_session,$(1),floorplan,utilization,targets_start),true)
+	@$$(call targets_session,$(1),$$(call latest_stage,$(1)),$$(TARGETS_ITEMS_$(1)) \
 	  $$(if $$(filter $$(call latest_stage,$(1)),$(STAGES_WITH_ROUTES)),layers),targets_layout,,$$(TARGETS_LAYOUT))
 	@for corner in $$(if $$(filter $$(call latest_stage,$(1)),$(STAGES_WITH_TREE)),$(TARGETS_CORNERS)); do \
 	  $$(call targets_session,$(1),$$(call latest_stage,$(1)),skew,targets_skew_$$$$corner,$$$$corner,$$(TARGETS_LAYOUT)); done

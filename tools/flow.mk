@@ -35,11 +35,12 @@ define synthesize
 	@DESIGN_NAME=$(1) \
 	SYNTH_DIR=$(BUILD_DIR)/$(1)/synth \
 	SYNTH_RTL='$(RTL_FILES)' \
-	SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_SDC='$(GRADE_SDC) constraints/$(1)_func.sdc' \
+	SYNTH_RC=$(GRADE_RC) \
 	SYNTH_BLACKBOXES='$($(1)_BLACKBOXES)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' \
 	SYNTH_LEFS='$(SYNTH_LEFS)' \
-	SYNTH_DONT_USE='$(PROJECT_DONT_USE)' \
+	SYNTH_DONT_USE='$(GRADE_DONT_USE)' \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) \
@@ -62,7 +63,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BUILD_DIR=$(BUILD_DIR) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(PROJECT_DONT_USE)'
+  DONT_USE_CELLS='$(GRADE_DONT_USE)' $(GRADE_FLOW_ARGS)
 
 flow_results = $(BUILD_DIR)/$(1)/flow/results/asap7/$(1)/base
 
@@ -136,7 +137,7 @@ endef
 # the SRAMs
 define finish_layout
 	$(call flow_make,$(1)) clean_finish > /dev/null
-	$(call restore_stage,$(1),routed,5_route)
+	$(call restore_stage,$(1),$(FINAL_SOURCE),5_route)
 	$(call flow_make,$(1)) do-finish do-gds
 	$(call save_stage,$(1),6_final,final)
 	cp $(call flow_results,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds
@@ -156,7 +157,8 @@ VIEW_CORNERS_PARTITION = slow typical fast
 
 define block_views
 	@mkdir -p $(BUILD_DIR)/$(1)/views
-	grep -v '^ *set_driving_cell' constraints/$(1)_func.sdc > $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
+	cat $(GRADE_SDC) /dev/null > $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
+	grep -v '^ *set_driving_cell' constraints/$(1)_func.sdc >> $(BUILD_DIR)/$(1)/views/$(1)_views.sdc
 	BLOCK_DATABASE=$(BUILD_DIR)/$(1)/final.odb BLOCK_VIEW_DIR=$(BUILD_DIR)/$(1)/views \
 	  $(call flow_run,$(1),flow/scripts/block_lef.tcl) > $(BUILD_DIR)/$(1)/views/block_lef.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/views/block_lef.log; exit 1; }

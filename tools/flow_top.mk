@@ -34,7 +34,7 @@ top_view_run = $(call flow_make,chase_dec) WORK_HOME=$(BUILD_DIR)/top_flow/chase
   run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 $(EARLY_VIEW_DIR)/views.stamp: $(EARLY_VIEW_SOURCE) FORCE
-	$(call stamp,$< $(EARLY_VIEW_SCRIPTS) constraints/chase_dec_func.sdc flow/common.mk flow/chase_dec/config.mk,$(TOOL_VERSIONS) $(EARLY_VIEW_CORNERS) $(PARTITION_STAGE))
+	$(call stamp,$< $(EARLY_VIEW_SCRIPTS) constraints/chase_dec_func.sdc flow/common.mk flow/chase_dec/config.mk $(GRADE_SDC),$(TOOL_VERSIONS) $(EARLY_VIEW_CORNERS) $(PARTITION_STAGE))
 
 # Each corner is written in a session of its own, from the partition's
 # constraints without their driving cells, which would add the driver's
@@ -43,7 +43,8 @@ $(EARLY_VIEW_DIR)/views.stamp: $(EARLY_VIEW_SOURCE) FORCE
 # keeps them in the setup and hold arcs, which it does not.
 $(EARLY_VIEW_FILES) &: $(EARLY_VIEW_DIR)/views.stamp
 	@mkdir -p $(EARLY_VIEW_DIR)
-	grep -v '^ *set_driving_cell' constraints/chase_dec_func.sdc > $(EARLY_VIEW_DIR)/chase_dec_views.sdc
+	cat $(GRADE_SDC) /dev/null > $(EARLY_VIEW_DIR)/chase_dec_views.sdc
+	grep -v '^ *set_driving_cell' constraints/chase_dec_func.sdc >> $(EARLY_VIEW_DIR)/chase_dec_views.sdc
 	VIEW_DATABASE=$(EARLY_VIEW_SOURCE) VIEW_DIR=$(EARLY_VIEW_DIR) \
 	  $(call top_view_run,flow/sdfec/partition_lef.tcl,partition_lef) > $(EARLY_VIEW_DIR)/partition_lef.log 2>&1 \
 	  || { tail -20 $(EARLY_VIEW_DIR)/partition_lef.log; exit 1; }
@@ -65,7 +66,7 @@ partition-views-sdfec: $(EARLY_VIEW_FILES)
 TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) \
   flow/sdfec/config.mk flow/sdfec/flow.sdc constraints/sdfec_func.sdc flow/common.mk \
   flow/sdfec/plan.tcl flow/sdfec/outline.tcl flow/sdfec/pins.tcl flow/sdfec/pin_order.tcl flow/sdfec/partitions.tcl \
-  flow/sdfec/post_floorplan.tcl flow/sdfec/strips.tcl flow/sdfec/pdn.tcl \
+  flow/sdfec/post_floorplan.tcl flow/sdfec/strips.tcl flow/sdfec/pdn.tcl $(GRADE_SDC) $(GRADE_FLOW_FILES) \
   flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/save_views.tcl tools/flow.mk
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/sdfec.v FORCE
@@ -87,7 +88,7 @@ TOP_PLACE_SCRIPTS = flow/sdfec/post_global_place.tcl flow/sdfec/lift_regions.tcl
                     flow/scripts/top_port_buffers.tcl
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$< flow/sdfec/place.mk $(TOP_PLACE_SCRIPTS),$(TOOL_VERSIONS) $(NUM_CORES))
+	$(call stamp,$< flow/sdfec/place.mk $(TOP_PLACE_SCRIPTS) $(GRADE_FLOW_FILES),$(TOOL_VERSIONS) $(NUM_CORES))
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call place,sdfec)
@@ -146,7 +147,7 @@ TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl
 
 TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_input_hold.tcl \
                   flow/scripts/top_cts_repair.tcl \
-                  flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS)
+                  flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS) $(GRADE_SDC) $(GRADE_FLOW_FILES)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
 	$(call stamp,$< $(TOP_CTS_SCRIPTS) tools/flow_top.mk,$(TOOL_VERSIONS))
@@ -165,7 +166,7 @@ cts-sdfec: $(TOP_DIR)/cts.odb
 # Routing
 # ======================================================================
 
-TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk flow/scripts/top_groute_prepare.tcl $(TOP_REPORT_SCRIPTS)
+TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk flow/scripts/top_groute_prepare.tcl $(TOP_REPORT_SCRIPTS) $(GRADE_FLOW_FILES)
 
 # Global route, judged with its congestion picture before the detailed
 # route starts
@@ -204,12 +205,12 @@ route-sdfec: $(TOP_DIR)/routed.odb
 
 # Extraction, final database, netlist, and the GDS merged with the
 # partition's
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/routed.odb FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call stamp,$< $(PARTITION_GDS) $(TOP_ROUTE_SCRIPTS) flow/sdfec/final.mk tools/flow_top.mk,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 	$(call flow_make,sdfec) clean_finish > /dev/null
-	$(call restore_stage,sdfec,routed,5_route)
+	$(call restore_stage,sdfec,$(FINAL_SOURCE),5_route)
 	$(call flow_make,sdfec) do-finish do-gds
 	$(call save_stage,sdfec,6_final,final)
 	cp $(call flow_results,sdfec)/6_final.gds $(TOP_DIR)/final.gds
@@ -232,8 +233,8 @@ final-sdfec: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
 # A whole run of the final layout, after the partition's own
 .PHONY: signoff-sdfec early-placed-sdfec
 signoff-sdfec: $(TOP_DIR)/final.odb
-	signoff run signoff/sdfec.toml $(SIGNOFF_RECORD) --out $(TOP_DIR)/signoff
+	signoff run $(call signoff_config,sdfec) $(SIGNOFF_RECORD) --out $(TOP_DIR)/signoff
 
 # Constraints and taps of the placed layout
 early-placed-sdfec: $(TOP_DIR)/placed.odb
-	signoff run signoff/sdfec.toml --early $(TOP_DIR)/placed.def --out $(TOP_DIR)/early
+	signoff run $(call signoff_config,sdfec) --early $(TOP_DIR)/placed.def --out $(TOP_DIR)/early

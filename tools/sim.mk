@@ -7,7 +7,7 @@
 # cell from the kit. These targets are for work between its runs, and
 # bring their own cell model.
 
-SIM_BUILD  ?= build/sim
+SIM_BUILD  ?= $(BUILD_DIR)/sim
 SIM_JOBS   ?= 3
 SIM_DESIGN ?= design.json
 SIM_SEED   ?= 1

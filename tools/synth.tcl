@@ -17,7 +17,7 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
-flow_source $::env(PLATFORM_DIR)/setRC.tcl
+flow_source $::env(SYNTH_RC)
 
 # Cells
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -33,7 +33,9 @@ foreach box $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $box
 }
 read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_RTL)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir /opt/signoff $sdc
+}
 
 # Clock gates stay, also one whose enable is constant
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
