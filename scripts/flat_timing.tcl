@@ -187,8 +187,12 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 # Slack
 # ======================================================================
 
+# Hold keeps the 6 ps that flat timing reserves in sections 9.3 and 13.4
+# of the specification, setup none.
+set bounds  {setup 0 hold 6}
 set results {}
 foreach {check side} {setup max hold min} {
+  set bound [dict get $bounds $check]
   set worst {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] {
     if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
@@ -197,7 +201,7 @@ foreach {check side} {setup max hold min} {
   }
   with_output_to_variable text { report_tns -$side -digits 1 }
   if {$worst eq "" || ![regexp {(-?[\d.]+)\s*$} [string trim $text] -> tns]} {
-    verdict 0 ${label}_$check "no path or no total read" "slack 0 ps or more"
+    verdict 0 ${label}_$check "no path or no total read" "slack $bound ps or more"
     continue
   }
   set slack [get_property $worst slack]
@@ -215,7 +219,8 @@ foreach {check side} {setup max hold min} {
     }
   }
   if {$view eq "flat"} {
-    verdict [expr {$slack >= 0}] flat_${mode}_${corner}_$check [format "%.1f ps, total %.1f ps%s" $slack $tns $views] "slack 0 ps or more"
+    verdict [expr {$slack >= $bound}] flat_${mode}_${corner}_$check [format "%.1f ps, total %.1f ps%s" $slack $tns $views] \
+      "slack $bound ps or more"
   }
 }
 
