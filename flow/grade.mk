@@ -96,7 +96,7 @@ endif
 # 6 ps that flat timing asks, since the detailed route of the repaired
 # nets moves hold by about that much.
 CLOSURE_SETUP_MARGIN           = 10
-CLOSURE_HOLD_MARGIN_chase_dec  = 6
+CLOSURE_HOLD_MARGIN_chase_dec  = 7
 CLOSURE_HOLD_MARGIN_sdfec      = 7
 CLOSURE_ROUNDS                 = 3
 CLOSURE_REPAIR_ARGS            = $(TOP_HOLD_REPAIR_ARGS)
