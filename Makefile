@@ -392,6 +392,36 @@ hold-cells: $(BUILD_DIR)/sdfec/final.odb
 	  || { tail -20 $(BUILD_DIR)/sdfec/reports/hold_cells.log; exit 1; }
 	@grep '^Hold cells' $(BUILD_DIR)/sdfec/reports/hold_cells.log
 
+# Worst slack by path class of a level's sign-off layout, setup at SS and
+# hold at FF, in build/LEVEL/reports/classes_*.txt. The timer reads the
+# sign-off run's own database and parasitics. The kit holds two sets of
+# SIMPLE RVT libraries, and the dated ones below are those that sign-off
+# reads.
+class_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+               AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+               OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+               SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+class_view_chase_dec =
+class_view_sdfec     = $(BUILD_DIR)/chase_dec/views/chase_dec_$(if $(filter SS,$(1)),slow,fast).lib
+
+# path_classes LEVEL CORNER CHECK
+define path_classes
+	CLASS_DATABASE=$(BUILD_DIR)/$(1)/signoff/layout/final.odb CLASS_SPEF=$(BUILD_DIR)/$(1)/signoff/parasitics/$(2).spef \
+	  CLASS_LIB_FILES="$(strip $(call class_libs,$(2)) $(call class_view_$(1),$(2)))" \
+	  CLASS_SDC_FILES="$(strip $(GRADE_SDC) constraints/$(1)_func.sdc)" \
+	  CLASS_CHECK=$(3) CLASS_MARGIN_PS=$(if $(filter setup,$(3)),10,0) CLASS_REPORT=$(BUILD_DIR)/$(1)/reports/classes_$(3)_$(2).txt \
+	  $(CHECK_EXE) -exit -no_splash -threads 4 flow/scripts/path_classes.tcl > $(BUILD_DIR)/$(1)/reports/classes_$(3)_$(2).log 2>&1 \
+	  || { grep FAIL $(BUILD_DIR)/$(1)/reports/classes_$(3)_$(2).log; exit 1; }
+endef
+
+.PHONY: path-classes-chase_dec path-classes-sdfec
+path-classes-chase_dec path-classes-sdfec: path-classes-%:
+	@mkdir -p $(BUILD_DIR)/$*/reports
+	$(call path_classes,$*,SS,setup)
+	$(call path_classes,$*,FF,hold)
+	@head -20 $(BUILD_DIR)/$*/reports/classes_setup_SS.txt
+
 # The README's picture of the routed top, about 650 pixels wide
 .PHONY: doc-picture
 doc-picture: $(BUILD_DIR)/sdfec/final.odb
