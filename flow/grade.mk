@@ -38,9 +38,14 @@ GRADE_FLOW_FILES = $(if $(GRADE),$(wildcard flow/*/grade_$(GRADE).mk))
 # Sign-off configuration of a level
 signoff_config = signoff/$(1)$(if $(GRADE),_$(GRADE)).toml
 
-# The four-state run at the grade's period
+# The four-state run near the grade's period, and the picture of its top.
+# The testbench keeps time in ps and toggles its clock every half period,
+# so 0.909 ns runs at 0.910 ns while the bench counts cycles by 0.909 ns,
+# and its reset checks drift a cycle in about 900. 0.908 ns is the nearest
+# period at or below the grade's that it keeps exactly.
 ifneq ($(GRADE),)
-CORE_PERIOD = 0.909
+CORE_PERIOD = 0.908
+DOC_PICTURE = $(CURDIR)/runs/sdfec_$(GRADE)_layout.png
 endif
 
 # ======================================================================

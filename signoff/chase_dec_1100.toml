@@ -126,9 +126,10 @@ reason = "The grade drops into the chip floorplan of release 1.1, so it keeps th
 # Power
 # ======================================================================
 
-# The testbench's workload run, with clk_core at the grade's period
+# The testbench's workload run, with clk_core at 0.908 ns, the nearest
+# period at or below the grade's that the testbench's 1 ps steps keep exact
 [power]
-workload = "+test=workload +seed=1 +period_ns=0.909"
+workload = "+test=workload +seed=1 +period_ns=0.908"
 
 # ======================================================================
 # Scan

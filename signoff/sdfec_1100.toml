@@ -158,12 +158,13 @@ reason = "The grade drops into the chip floorplan of release 1.1, so it keeps th
 # Power
 # ======================================================================
 
-# The testbench's workload run, with clk_core at the grade's period.
+# The testbench's workload run, with clk_core at 0.908 ns, the nearest
+# period at or below the grade's that the testbench's 1 ps steps keep exact.
 # Bump sites at a pitch of 40 um for each rail, each modelled as the
 # points of its rail's M9 strap under a 16 um pad. The VSS sites stand
 # 10 um west and 20 um north of the VDD sites, on the VSS straps.
 [power]
-workload = "+test=workload +seed=1 +period_ns=0.909"
+workload = "+test=workload +seed=1 +period_ns=0.908"
 sources.VDD = [
   ["M9", 15.08, 8.35], ["M9", 15.08, 12.35], ["M9", 15.08, 16.35], ["M9", 15.08, 20.35], ["M9", 15.08, 24.35],
   ["M9", 15.08, 48.35], ["M9", 15.08, 52.35], ["M9", 15.08, 56.35], ["M9", 15.08, 60.35], ["M9", 15.08, 64.35],
