@@ -173,7 +173,7 @@ $(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.odb flow/scripts/picture.tc
 
 # A whole sign-off run of the final layout
 signoff-$(1): $(BUILD_DIR)/$(1)/final.odb
-	signoff run $(call signoff_config,$(1)) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/$(1)/signoff
+	signoff run $(call signoff_config,$(1)) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/$(1)/signoff
 
 # Constraints and taps of the placed layout, by the sign-off command
 early-$(1): $(BUILD_DIR)/$(1)/placed.odb
@@ -287,8 +287,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Steps side by side: the layout steps take NUM_CORES each
-SIGNOFF_JOBS ?= 4
+# Steps side by side: the layout steps take NUM_CORES each, and each
+# sign-off run SIGNOFF_THREADS tool sessions at a time. Three top-level
+# sign-off runs side by side at the command's default took the machine's
+# 47 GB, and two of them were killed.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_THREADS ?= 4
 
 # ======================================================================
 # Own checks after the kit update
@@ -422,10 +426,13 @@ path-classes-chase_dec path-classes-sdfec: path-classes-%:
 	$(call path_classes,$*,FF,hold)
 	@head -20 $(BUILD_DIR)/$*/reports/classes_setup_SS.txt
 
-# The README's picture of the routed top, about 650 pixels wide
+# The README's picture of the routed top, about 650 pixels wide, and the
+# grade's in the runs record
+DOC_PICTURE ?= $(CURDIR)/doc/sdfec_layout.png
+
 .PHONY: doc-picture
 doc-picture: $(BUILD_DIR)/sdfec/final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/sdfec/final.def PICTURE_PNG=$(CURDIR)/doc/sdfec_layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/sdfec/final.def PICTURE_PNG=$(DOC_PICTURE) \
 	  PICTURE_RESOLUTION=0.6 $(call check_run,sdfec,flow/scripts/picture.tcl) > $(BUILD_DIR)/sdfec/reports/doc_picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/sdfec/reports/doc_picture.log; exit 1; }
 

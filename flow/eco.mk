@@ -117,7 +117,7 @@ equiv-eco-$(1): $(BUILD_DIR)/$(1)_eco/final.odb
 eco-$(1): $(BUILD_DIR)/$(1)_eco/final.odb
 
 signoff-$(1)_eco: $(BUILD_DIR)/$(1)_eco/final.odb
-	signoff run signoff/$(1)_eco.toml $(SIGNOFF_RECORD) --out $(BUILD_DIR)/$(1)_eco/signoff
+	signoff run signoff/$(1)_eco.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/$(1)_eco/signoff
 
 timing-$(1)_eco: $(BUILD_DIR)/$(1)_eco/final.odb
 	signoff run signoff/$(1)_eco.toml --only timing --out $(BUILD_DIR)/$(1)_eco/timing
