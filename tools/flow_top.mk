@@ -233,7 +233,7 @@ final-sdfec: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
 # A whole run of the final layout, after the partition's own
 .PHONY: signoff-sdfec early-placed-sdfec
 signoff-sdfec: $(TOP_DIR)/final.odb
-	signoff run $(call signoff_config,sdfec) $(SIGNOFF_RECORD) --out $(TOP_DIR)/signoff
+	signoff run $(call signoff_config,sdfec) $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out $(TOP_DIR)/signoff
 
 # Constraints and taps of the placed layout
 early-placed-sdfec: $(TOP_DIR)/placed.odb
