@@ -12,6 +12,10 @@ BUILD_DIR := $(CURDIR)/build$(if $(GRADE),/$(GRADE))
 # stage
 FINAL_SOURCE := $(if $(GRADE),closed,routed)
 
+# Cores of each sign-off run. Three top-level sign-off runs side by side
+# at the command's default took the machine's 47 GB, and two were killed.
+SIGNOFF_THREADS ?= 4
+
 RTL_FILES := rtl/gf_pkg.sv $(filter-out rtl/gf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Levels
@@ -288,11 +292,8 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # Steps side by side: the layout steps take NUM_CORES each, and each
-# sign-off run SIGNOFF_THREADS tool sessions at a time. Three top-level
-# sign-off runs side by side at the command's default took the machine's
-# 47 GB, and two of them were killed.
-SIGNOFF_JOBS    ?= 4
-SIGNOFF_THREADS ?= 4
+# sign-off run SIGNOFF_THREADS cores (set at the head of this file)
+SIGNOFF_JOBS ?= 4
 
 # ======================================================================
 # Own checks after the kit update
