@@ -980,13 +980,16 @@ crossings. The readout and reset runs test those.
 --------------------
 
 Sign-off runs ``signoff run`` on ``signoff/chase_dec.toml`` and
-``signoff/sdfec.toml``, and on the two ECO configurations. CI runs
-``signoff run --only lock,design,bench`` on every landing, with mutants from
-the first landing whose testbench passes and coverage from RTL freeze on. CI
+``signoff/sdfec.toml``, on the two ECO configurations, and on the 1.1 GHz
+grade's ``signoff/chase_dec_1100.toml`` and ``signoff/sdfec_1100.toml``. CI
+runs ``signoff run --only lock,design,bench`` on every landing, with mutants
+from the first landing whose testbench passes and coverage from RTL freeze
+on, and the lock, design and bench checks of the grade's configurations. CI
 also runs the flow through global placement of the partition, which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply, and proves the resulting netlist equivalent to the
-RTL. ``signoff run --early`` runs on every level in CI.
+RTL. ``signoff run --early`` runs on every level of the product and the
+grade in CI.
 
 12.3 Own scripts
 ----------------
@@ -1003,7 +1006,7 @@ scan shift                     a simulation of the final netlist shifting throug
 four-state                     a short simulation in which no control output is unknown after
                                reset
 flat timing                    both levels' netlists and parasitics together, at SS and FF, in
-                               both modes
+                               both modes, setup at 0 ps and hold at 6 ps
 port skew                      every port register against the level's mean arrival, at SS, TT
                                and FF, at both levels
 floorplan and scan (CI)        utilization, channel widths of 12 um at most, keep-outs, pin
@@ -1011,7 +1014,8 @@ floorplan and scan (CI)        utilization, channel widths of 12 um at most, kee
 SLVT share                     25% of cells at most, at each level
 banned cells                   count in the frozen netlists (well above zero) and in the ECO
                                netlists (zero)
-ECO placement                  macro placement unchanged from the frozen database
+ECO placement                  macro placement unchanged from the frozen database, for the ECO
+                               and for the grade
 kit update                     stops on a layer that it must scale and does not find
 pin order                      every pin placed from the pin order file, on its edge
 ECO equivalence                the ECO netlist against the frozen netlist, by the equivalence
@@ -1020,3 +1024,193 @@ ECO equivalence                the ECO netlist against the frozen netlist, by th
 
 A miss of any of them stands in ``signoff/pending`` with its figure until it
 is fixed.
+
+13. 1.1 GHz grade
+=================
+
+13.1 Grade
+----------
+
+The 1.1 GHz grade is the same block with ``clk_core`` at 0.909 ns. One
+instance then decodes four codewords in each 0.909 ns cycle, 563 Gb/s of
+capacity, for a higher line rate. The grade must drop into the chip
+floorplan of release 1.1, so it keeps the product's outline, pin order and
+sides, and macro placement. Its RTL is the product's, frozen at cd9b32b, and
+the grade is reached by implementation alone. It is built on the updated kit
+of section 11 from synthesis on, and it takes no ECO after it. The following
+table gives what the grade changes.
+
+=====================================  ======================  ======================
+Item                                   Product                 Grade
+=====================================  ======================  ======================
+``clk_core`` period                    1.000 ns                0.909 ns
+partition port budgets, outside part   700 ps                  609 ps
+reset and crossing bound               1.000 ns                0.909 ns
+barred cells and raised wire           by the ECO              from synthesis on
+capacitance
+outline, pins, macro placement         set at RTL freeze       those of release 1.1
+closure of the last misses             ECO of the kit update   closure ECO (13.4)
+=====================================  ======================  ======================
+
+Everything else is kept: the uncertainties, corners and derates of section
+9.1, ``clk_pm`` at 250 MHz, scan shift at 100 MHz, the top's port budgets
+(set by the neighbouring blocks in absolute terms), the constant latency of
+20 cycles, the routing and supply layers, the IR drop split of section 8.3,
+the SLVT limit of 25% a level and the barred cells in every Vt.
+
+13.2 Port budgets
+-----------------
+
+The top's data ports keep their outside parts of 350 ps (``in_``) and
+400 ps (``out_``), so their inside parts shrink by the whole 91 ps. The
+partition keeps its 300 ps from pin to register and from register to pin,
+so the top's share of a path across the boundary falls from 700 to 609 ps.
+The following table gives the budgets at 0.909 ns.
+
+==========  ==========  ========  ==========  ===============================
+Ports       Clock       Outside   Inside      Placement
+==========  ==========  ========  ==========  ===============================
+``in_``     clk_core    350 ps    559 ps      input register at the pin
+``out_``    clk_core    400 ps    509 ps      output register at the pin
+``pm_``     clk_pm      1.6 ns    2.4 ns      readout registers by the pins
+``cw_``     clk_core    609 ps    300 ps      partition register at the pin
+``dec_``    clk_core    609 ps    300 ps      partition register at the pin
+``scan_``   shift       2.0 ns    8.0 ns      chain ends by the pins
+==========  ==========  ========  ==========  ===============================
+
+In the functional mode the scan ports take the budgets of the data ports of
+their clock, and the partition's ``rst_core_n`` and scan ports take 609 ps
+outside. The top keeps 609 ps less the clock to output of its deal register
+(about 78 ps at SS), or about 530 ps, for the wires of up to 235 um between
+its deal registers and a partition's ``cw_`` pins, which took about 200 ps
+in release 1.1. The grade's constraints are ``constraints/grade_1100.sdc``,
+read ahead of each level's own files in both modes, which take the period
+and the partition's outside part from it.
+
+13.3 Timing budget
+------------------
+
+Hold does not depend on the period, and setup at SS loses the whole 91 ps
+on every path between registers. On the release 1.1 ECO layouts timed at
+0.909 ns by the sign-off command, the top keeps +54.4 ps on its own paths
+(``u_handshake.copy`` to ``u_counters.u_failure.count``) and fails only on
+the partition views' minimum period of 985.8 ps, so the partition sets the
+grade. The partition misses by 63.9 ps, with 25 of its 7,258 endpoints
+failing, and seven path classes fall short of the ECO's 10 ps setup margin.
+The following table gives them, a class being the pair of start and end
+register groups (``flow/scripts/path_classes.tcl``).
+
+===========================================================  =====  ===========  ==========
+Class                                                        Ends   1.000 ns     0.909 ns
+===========================================================  =====  ===========  ==========
+``u_select.metric_entry`` to ``second_minimum``                 33  +27.1 ps     -63.9 ps
+``u_select.metric_entry`` to ``first_minimum``                  31  +79.5 ps     -11.5 ps
+``u_front.u_rx.rx_llr`` to ``u_syndrome.sum_s1``                 8  +81.8 ps     -9.2 ps
+``g_unit.second_batch`` to ``stage1_discriminant``              56  +82.1 ps     -8.9 ps
+``g_unit.u_locator.position_b`` to ``lookup_magnitude_b``       24  +83.4 ps     -7.6 ps
+``u_front.u_rx.rx_llr`` to ``u_syndrome.sum_s3``                 8  over +88 ps  -2.0 ps
+``g_unit.u_locator.position_a`` to ``lookup_magnitude_a``       24  over +88 ps  +3.6 ps
+===========================================================  =====  ===========  ==========
+
+The worst class is a comparison tree of the metric select. On its worst path
+the ECO's two MAJx2 and inverter pairs, which stand for two MAJIxp5 of the
+frozen netlist, take 133 ps, an HB1xp67 hold cell at the end takes 40 ps,
+the launching register drives 14 loads (115 ps from clock to output) and
+every other cell is RVT. Along the 100 worst paths 96% of the stages are
+RVT and none is SLVT. Trials on that layout, with cells swapped in the timer
+and no new routing, measured where the time can come from:
+
+* LVT on the 17 RVT cells of the worst path gives 89 ps, SLVT 105 ps. LVT on
+  the class's 107 cells lifts it to +22.3 ps and leaves hold unchanged.
+* SLVT on the same cells gives +40.7 ps for the class but slows the two
+  lookup classes beside it by their larger input capacitance and takes the
+  partition's hold at FF from 7.6 to 6.1 ps.
+* One size up on 12 cells gives 28 ps, not enough alone.
+* The hold cell gives its 40 ps less its wire, with the endpoint keeping
+  about 13 ps of hold at FF.
+
+The grade does not start from that layout. It is synthesized at 0.909 ns
+with the barred cells excluded, so the majority logic is mapped to allowed
+cells from the start rather than patched, and each level is laid out again
+with a setup margin of 15 ps. LVT is unrestricted and comes first where a
+path needs a faster cell, and SLVT is kept for the cells that LVT does not
+reach, within 25% of a level. In run G3 that was enough without a Vt change:
+the worst path of the same class holds no majority cell and no hold cell,
+its launching register drives one load in place of 14, and its 16 stages are
+RVT, for +81.5 ps on sign-off's database and parasitics. The partition
+stays at 83% RVT, 17% LVT and 0.1% SLVT, and the top at 8.4% SLVT, nearly
+all of it buffers of the repairs and the clock (runs/r14_grade_1100.rst).
+The partition's insertion delay of about 170 ps at SS stays as built in
+section 7.5, since the top's latency is set by its register tree and a
+shorter insertion delay would not shorten the paths across the boundary.
+The top's paths need no change beyond the new constraints.
+
+The line-up of section 7.5 is made at placement at FF, where the grade's
+partition registers stand at 228.8 ps and the top's at 233.0 ps (run G2).
+After routing, the partition registers come 9 to 13 ps after the top's mean
+at FF and 25 to 30 ps after it at SS. The paths into the partitions carry
+that hold, which the flow repairs at SS and FF, and the paths out of them
+lose that setup. In run G2 flat timing gives them +16.3 ps of hold at FF
+and +72.3 ps of setup at SS.
+
+13.4 Margins
+------------
+
+The grade takes no later ECO, so its flow keeps smaller setup margins than
+the frozen product, which kept 40 ps for the kit update. The following table
+gives the margins.
+
+==========================================  ==========  ====================================================
+Margin                                      Value       Reason
+==========================================  ==========  ====================================================
+setup margin of the flow's repair           15 ps       the distance between the flow's timer and
+                                                        sign-off's, and the detailed route
+setup slack at SS at sign-off               0 ps        no ECO follows
+hold margin of the flow's repair            7 ps and    as in the product (section 9.3)
+                                            12 ps
+hold slack at FF, each level and flat       6 ps        flat timing reads hold inside a partition a few
+                                                        ps worse than the partition alone, and the
+                                                        flat timing check holds it
+closure ECO hold margin                     7 ps        1 ps above the target, since sign-off reads
+                                                        up to 1.3 ps less than the flow and the detailed
+                                                        route of the repaired nets moves hold as well
+SLVT cells at each level                    25%         at most, the specification's limit
+==========================================  ==========  ====================================================
+
+The closure ECO is the kit update's ECO script run on a grade's routed
+level before its final stage. It finds no barred cell and repairs only the
+ends that miss its margins, on extracted wires, then legalizes and reroutes
+the changed nets. Its hold need comes from the detailed route itself: some
+short scan paths at the top measure a few ps faster on their routed wires
+than on the global route's estimate, after the flow's hold repair has
+passed them.
+
+13.5 Hold, power and IR drop
+----------------------------
+
+Hold does not depend on the period, so the grade's hold need at FF is the
+product's, raised by what faster cells remove from the short paths. Where a
+short path ends on a setup-critical register, the repair is to take the
+hold on the launch side or on the clock, not by a delay cell at the end.
+
+Power follows the clock. Switching and internal power, nearly all of the
+total, rise with the frequency, and leakage does not. The grade is built on
+the updated kit, whose release 1.1 figure is 383.6 mW at TT after the ECO
+(section 8.1), so the grade is expected near 420 mW, about 600 mA a rail at
+0.70 V (estimate). The grid of section 8.2 and the bump sites stay as they
+are, and a static drop scales with the current. The same grid read 1.14% at
+the top in release 1.0 and 0.79% in release 1.1, because the worst node lies
+on a cell rail at the end of an edge strip's row, where a large clock buffer
+past the last M5 strap adds up to 4 mV, and the two clock trees placed such
+buffers differently (runs/r14_grade_1100.rst, section 4). The grade's top is
+therefore estimated from the larger figure, about 1.26%, within its 2.0%
+share. The partition's drop at the grade's power was measured at 0.91%
+(47.4 mW, run G1), within its 1.0% share and the smaller reserve of the two.
+The grade's own sign-off figures are the ones relied on.
+
+The testbench keeps time in picoseconds and toggles its clock every half
+period, so a period of 0.909 ns would run at 0.910 ns while the bench counts
+cycles by 0.909 ns. The grade's power workload and four-state run therefore
+take 0.908 ns, the nearest period at or below the grade's that the locked
+testbench keeps exact. Power is then about 0.1% high, within the 1% that
+the sign-off command allows between the workload's clock and the period.
