@@ -331,3 +331,76 @@ run that covers each.
      - The reach is given as about 460 um.
      - Placement of run T10 (pin at 205 um, 0 um; west strip 0 to 29 um
        wide and 279 um tall).
+
+6. Review of the 1.1 GHz grade
+==============================
+
+Section 13 of the specification, with section 7.5 as built, was reviewed
+before the grade's release run by working its budgets through concrete
+cases: the port paths of both levels at SS and FF, the paths from the deal
+registers into a partition and from a partition into the merge registers,
+the clock arrivals and the port register rule at 0.909 ns, scan shift, the
+resets and crossings at the shorter bound, hold at FF, and the power and IR
+estimate. The figures came from the grade's first two layouts (runs G1 and
+G2) and the release 1.1 layouts timed at 0.909 ns. The following table
+lists the faults that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Section 13.4 keeps 6 ps of hold at FF in flat timing, but the flat
+       check passed at 0 ps. On run G1 it read +3.2 ps on
+       ``u_counters.u_corrected.count[2]`` to
+       ``u_config.preset_corrected[33]/SI`` and passed, where sign-off read
+       the top at +6.4 ps. The partition's closure margin of 6 ps on the
+       flow's timer left no room for sign-off, which reads up to 1.3 ps
+       less (section 9.3).
+     - medium
+     - The flat timing check holds hold to 6 ps at both levels, product
+       and grade. The partition's closure margin is 7 ps, as the top's.
+     - The flat timing check fails on run G1's layouts (+3.2 ps against
+       6 ps). Flat timing of the grade in the release run.
+   * - G2
+     - Section 7.5 puts the partition registers 0 to 14 ps before the top's
+       mean at FF. On the routed grade they come 9 to 13 ps after it at FF
+       and 25 to 30 ps after it at SS, although the line-up at placement
+       meets the target (228.8 against 233.0 ps at FF).
+     - low
+     - Section 13.3 gives the routed line-up and the hold and setup it
+       moves onto the paths across the partitions' edges. The trunk is
+       unchanged.
+     - Flat timing of the grade: paths into the partitions +16.3 ps of
+       hold at FF, paths out of them +72.3 ps of setup at SS (run G2).
+   * - G3
+     - Section 13.5 scaled the top's drop from 0.79%, although the same grid
+       read 1.14% in release 1.0, the difference being where clock buffers
+       landed at the row ends of the edge strips, and it scaled power from
+       the frozen 378.7 mW where the grade is built on the updated kit.
+     - low
+     - The estimate starts from 383.6 mW and 1.14%, about 420 mW and 1.26%,
+       and cites the partition's measured drop at the grade's power.
+     - The power and ir checks of both grade configurations in the release
+       run.
+   * - G4
+     - The testbench toggles its clock every half period in whole
+       picoseconds, so the grade's workload runs at 0.910 ns, and the power
+       is taken 0.1% below the grade's frequency. The bench counts cycles
+       by the period that it is given, so its reset checks also drift a
+       cycle in about 900.
+     - low
+     - The testbench is locked and was not changed. The grade's workload
+       and four-state run take 0.908 ns, which the bench keeps exact
+       (section 13.5).
+     - The four-state run at 0.909 ns failed with 12 mismatches in the
+       first release run (R14a) and passes at 0.908 ns. The sign-off power
+       check holds the workload's clock within 1% of the period.
+
+The cases that showed no fault, with their figures, are kept in the grade's
+run record (runs/r14_grade_1100.rst, section 3).
