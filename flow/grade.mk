@@ -53,7 +53,10 @@ endif
 # ======================================================================
 
 # BUILD_DIR is set from GRADE by the Makefile, so it is not passed on.
-$(foreach grade,$(GRADES),$(eval %-$(grade): ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
+# The product's make exports the folder of the partition views that its
+# top reads, which the grade's make would otherwise take for its own: the
+# first release run of the grade built its top on the product's partition.
+$(foreach grade,$(GRADES),$(eval %-$(grade): ; @env -u PARTITION_VIEW_DIR $$(MAKE) --no-print-directory GRADE=$(grade) $$*))
 
 # ======================================================================
 # Checks of a grade against the product
