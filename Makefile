@@ -386,7 +386,7 @@ handoff:
 	cp $(BUILD_DIR)/chase_dec_eco/views/chase_dec.lef $(BUILD_DIR)/chase_dec_eco/views/chase_dec_*.lib $(HANDOFF_DIR)/eco/chase_dec/
 	$(call handoff_level,sdfec,sdfec_eco,$(HANDOFF_DIR)/eco/sdfec)
 	$(call top_views,sdfec_eco,$(HANDOFF_DIR)/eco/sdfec)
-	@$(MAKE) --no-print-directory GRADE=1100 handoff-grade HANDOFF_GRADE_DIR=$(HANDOFF_DIR)/1100
+	@env -u PARTITION_VIEW_DIR $(MAKE) --no-print-directory GRADE=1100 handoff-grade HANDOFF_GRADE_DIR=$(HANDOFF_DIR)/1100
 	@for folder in $(HANDOFF_DIR)/*/*; do (cd $$folder && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.sha256); done
 	@cd $(HANDOFF_DIR) && find . -type f | sort | sed 's|^\./||'
 
