@@ -466,7 +466,11 @@ FUNCTION_CORES_chase_dec_1100 = 4
 FUNCTION_CORES_sdfec_1100     = 4
 
 ci_step = $(CI_DIR)/$(1).done
-$(call ci_step,early-sdfec-1100): $(call ci_step,early-chase_dec-1100)
+
+# The grade's steps need its kit update, which its partition's early step
+# makes in build/1100/kit, and its configurations read the kit's rules.
+$(foreach name,early-sdfec-1100 function-chase_dec_1100 function-sdfec_1100, \
+  $(eval $(call ci_step,$(name)): $(call ci_step,early-chase_dec-1100)))
 $(foreach index,$(wordlist 2,$(words $(CI_PARTITION)),$(shell seq $(words $(CI_PARTITION)))), \
   $(eval $(call ci_step,$(word $(index),$(CI_PARTITION))): $(call ci_step,$(word $(shell expr $(index) - 1),$(CI_PARTITION)))))
 
