@@ -451,3 +451,91 @@ stage.
      - --
      - --
      - r13_release_1_1.rst
+   * - G1
+     - chase_dec_1100
+     - --
+     - sign-off timing, 0.909 ns
+     - 0 (+47.2)
+     - 0
+     - +6.2
+     - 49 edges
+     - 0
+     - --
+     - r14_grade_1100.rst
+   * - G1
+     - sdfec_1100
+     - --
+     - sign-off timing, 0.909 ns
+     - 0 (+75.0)
+     - 0
+     - +6.4
+     - 0
+     - --
+     - --
+     - r14_grade_1100.rst
+   * - G1
+     - both
+     - --
+     - flat timing, 0.909 ns
+     - 0 (+49.1)
+     - 0
+     - +3.2
+     - --
+     - --
+     - --
+     - r14_grade_1100.rst
+   * - G2
+     - sdfec_1100
+     - 32cdc9c
+     - final, closure ECO at the top
+     - 0 (+61.0)
+     - 0
+     - +7.6
+     - 0
+     - --
+     - --
+     - r14_grade_1100.rst
+   * - G2
+     - both
+     - 32cdc9c
+     - flat timing, 0.909 ns
+     - 0 (+49.1)
+     - 0
+     - +6.4
+     - --
+     - --
+     - --
+     - r14_grade_1100.rst
+   * - G3
+     - chase_dec_1100
+     - c63b16d
+     - sign-off timing, 0.909 ns
+     - 0 (+47.2)
+     - 0
+     - +6.7
+     - 49 edges
+     - 0
+     - --
+     - r14_grade_1100.rst
+   * - G3
+     - sdfec_1100
+     - c63b16d
+     - sign-off timing, 0.909 ns
+     - 0 (+64.9)
+     - 0
+     - +8.1
+     - 0
+     - --
+     - --
+     - r14_grade_1100.rst
+   * - G3
+     - both
+     - c63b16d
+     - flat timing, 0.909 ns
+     - 0 (+49.1)
+     - 0
+     - +7.6
+     - --
+     - --
+     - --
+     - r14_grade_1100.rst
