@@ -13,6 +13,20 @@ chase_dec,setup_slack_ns,0.075746
 chase_dec,synth_cells,21880
 chase_dec,timed_endpoints,14880
 chase_dec,wire_length_um,164873
+chase_dec_1100,bench_codewords_per_cycle,4
+chase_dec_1100,bench_latency_cycles,20
+chase_dec_1100,cell_area_um2,3464.92
+chase_dec_1100,core_area_um2,8565.75
+chase_dec_1100,die_area_um2,9044.56
+chase_dec_1100,excepted_endpoints,0
+chase_dec_1100,exceptions,2
+chase_dec_1100,hold_slack_ns,0.006711
+chase_dec_1100,period_ns,0.909
+chase_dec_1100,power_mw,47.5148
+chase_dec_1100,setup_slack_ns,0.047216
+chase_dec_1100,synth_cells,21964
+chase_dec_1100,timed_endpoints,14880
+chase_dec_1100,wire_length_um,168318
 chase_dec_eco,bench_codewords_per_cycle,4
 chase_dec_eco,bench_latency_cycles,20
 chase_dec_eco,cell_area_um2,3454.92
@@ -43,6 +57,22 @@ sdfec,setup_slack_ns,0.172569
 sdfec,synth_cells,13372
 sdfec,timed_endpoints,29691
 sdfec,wire_length_um,548826
+sdfec_1100,bench_codewords_per_cycle,4
+sdfec_1100,bench_latency_cycles,20
+sdfec_1100,cell_area_um2,4872.27
+sdfec_1100,core_area_um2,107675
+sdfec_1100,die_area_um2,109118
+sdfec_1100,die_aspect,1.4
+sdfec_1100,excepted_endpoints,382
+sdfec_1100,exceptions,12
+sdfec_1100,hold_slack_ns,0.008095
+sdfec_1100,max_delays_ns,0.909
+sdfec_1100,period_ns,0.909
+sdfec_1100,power_mw,417.065
+sdfec_1100,setup_slack_ns,0.06489
+sdfec_1100,synth_cells,13369
+sdfec_1100,timed_endpoints,29691
+sdfec_1100,wire_length_um,542415
 sdfec_eco,bench_codewords_per_cycle,4
 sdfec_eco,bench_latency_cycles,20
 sdfec_eco,cell_area_um2,4807.07
