@@ -299,3 +299,37 @@ views                                  written again from the ECO layout and its
 
 Its timing views and parasitics are those of the updated kit, so the chip
 must time the ECO block with the updated kit as well.
+
+10. 1.1 GHz grade
+=================
+
+The grade is the same block for ``clk_core`` at 0.909 ns (1.1 GHz), four
+codewords a cycle or 563 Gb/s of capacity an instance. It has the same RTL,
+ports, outline, pin order and sides, and partition and SRAM placement as
+release 1.1, so it drops into the same place in the chip floorplan and the
+same bump plan. It is built on the updated kit from synthesis on and takes
+no ECO, so the chip times it with the updated kit. The following table gives
+what differs for the chip.
+
+=====================================  ======================  ======================
+Item                                   Product                 Grade
+=====================================  ======================  ======================
+``clk_core`` period                    1.000 ns                0.909 ns
+outside budget of ``in_``, ``out_``    350 ps, 400 ps          350 ps, 400 ps
+``clk_pm`` and scan shift              250 MHz, 100 MHz        250 MHz, 100 MHz
+mean ``clk_core`` arrival, SS/TT/FF    328.7/255.6/216.0 ps    332.7/258.3/218.0 ps
+partition insertion delay, SS/TT/FF    171.4/130.6/107.9 ps    169.7/128.0/105.3 ps
+power at TT, workload                  378.7 mW, ECO 383.6     417.1 mW
+current a rail at 0.70 V               541 mA                  596 mA
+static IR drop, top VDD and VSS        0.79% and 0.84%         0.90% and 0.92%
+static IR drop, partition              0.83%                   0.91%
+hand-off folder                        build/handoff/frozen,   build/handoff/1100
+                                       build/handoff/eco
+=====================================  ======================  ======================
+
+The grade's views are written from its own constraints, whose functional
+SDC holds the period and the partition's budgets (constraints/grade_1100.sdc
+ahead of each level's file), so its Liberty views time the block at
+0.909 ns. Its hand-off folder holds the same files as the product's (section
+8), each SDC with the grade's values at its head. The bump plan of section 6
+holds for the grade, whose higher current stays within the drop shares.

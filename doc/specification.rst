@@ -1205,8 +1205,11 @@ past the last M5 strap adds up to 4 mV, and the two clock trees placed such
 buffers differently (runs/r14_grade_1100.rst, section 4). The grade's top is
 therefore estimated from the larger figure, about 1.26%, within its 2.0%
 share. The partition's drop at the grade's power was measured at 0.91%
-(47.4 mW, run G1), within its 1.0% share and the smaller reserve of the two.
-The grade's own sign-off figures are the ones relied on.
+(47.5 mW, run R14), within its 1.0% share and the smaller reserve of the
+two.
+The grade's own sign-off figures are the ones relied on: its top drew
+417.1 mW and dropped 0.90% on VDD and 0.92% on VSS (run R14g), with the
+partition at 0.91%.
 
 The testbench keeps time in picoseconds and toggles its clock every half
 period, so a period of 0.909 ns would run at 0.910 ns while the bench counts
