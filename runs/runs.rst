@@ -539,3 +539,47 @@ stage.
      - --
      - --
      - r14_grade_1100.rst
+   * - R14
+     - chase_dec_1100
+     - d811149
+     - release run, SIGNOFF PASS
+     - 0 (+47.2)
+     - 0
+     - +6.7
+     - 49 edges
+     - 0
+     - 3,465
+     - r14_grade_1100.rst
+   * - R14
+     - sdfec_1100
+     - d811149
+     - release run, LVS failed (product's partition views)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r14_grade_1100.rst
+   * - R14g
+     - sdfec_1100
+     - b34242c
+     - rerun of the grade's top, SIGNOFF PASS
+     - 0 (+64.9)
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - --
+     - r14_grade_1100.rst
+   * - R14g
+     - both
+     - b34242c
+     - flat timing, 0.909 ns
+     - 0 (+49.1)
+     - 0
+     - +7.6
+     - --
+     - --
+     - --
+     - r14_grade_1100.rst
