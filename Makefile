@@ -390,12 +390,37 @@ handoff:
 	@for folder in $(HANDOFF_DIR)/*/*; do (cd $$folder && sha256sum $$(ls | grep -v MANIFEST) > MANIFEST.sha256); done
 	@cd $(HANDOFF_DIR) && find . -type f | sort | sed 's|^\./||'
 
-# Hold cells of the routed top by the end that they serve
-.PHONY: hold-cells
-hold-cells: $(BUILD_DIR)/sdfec/final.odb
-	HOLD_DATABASE=$< $(call flow_run,sdfec,scripts/hold_cells.tcl) > $(BUILD_DIR)/sdfec/reports/hold_cells.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/sdfec/reports/hold_cells.log; exit 1; }
-	@grep '^Hold cells' $(BUILD_DIR)/sdfec/reports/hold_cells.log
+# Hold cells of a sign-off layout by the end that they serve, in
+# build/NAME/reports/hold_cells_*: at FF and SS on the sign-off run's own
+# database and parasitics, and at FF on the flow's placement estimate with
+# the tree step's clock wires (scripts/hold_cells.tcl). NAME is a level,
+# or a level with _eco; the grade's are made with GRADE=1100.
+HOLD_CELLS_NAMES = chase_dec sdfec chase_dec_eco sdfec_eco
+hold_view_chase_dec =
+hold_view_sdfec     = $(BUILD_DIR)/chase_dec$(2)/views/chase_dec_$(if $(filter SS,$(1)),slow,fast).lib
+
+# hold_cells NAME LEVEL CORNER WIRES SUFFIX: one count
+define hold_cells
+	HOLD_LEVEL=$(2) HOLD_CORNER=$(3) HOLD_DATABASE=$(BUILD_DIR)/$(1)/signoff/layout/final.odb \
+	  HOLD_SPEF=$(if $(filter placement,$(4)),placement,$(BUILD_DIR)/$(1)/signoff/parasitics/$(3).spef) \
+	  HOLD_RC_FILE=$(PLATFORM_DIR)/setRC.tcl HOLD_CLOCK_LAYER=M5 \
+	  HOLD_LIB_FILES="$$(strip $$(call class_libs,$(3)) $$(call hold_view_$(2),$(3),$$(if $$(findstring _eco,$(1)),_eco)))" \
+	  HOLD_SDC_FILES="$$(strip $$(GRADE_SDC) constraints/$(2)_func.sdc)" \
+	  HOLD_REPORT=$(BUILD_DIR)/$(1)/reports/hold_cells_$(3)$(5).txt HOLD_ENDS=$(BUILD_DIR)/$(1)/reports/hold_cells_$(3)$(5).csv \
+	  $$(CHECK_EXE) -exit -no_splash -threads 4 scripts/hold_cells.tcl > $(BUILD_DIR)/$(1)/reports/hold_cells_$(3)$(5).log 2>&1 \
+	  || { grep FAIL $(BUILD_DIR)/$(1)/reports/hold_cells_$(3)$(5).log; exit 1; }
+endef
+
+define hold_cells_rules
+.PHONY: hold-cells-$(1)
+hold-cells-$(1):
+	@mkdir -p $(BUILD_DIR)/$(1)/reports
+	$(call hold_cells,$(1),$(firstword $(subst _eco, ,$(1))),FF,signoff,)
+	$(call hold_cells,$(1),$(firstword $(subst _eco, ,$(1))),SS,signoff,)
+	$(call hold_cells,$(1),$(firstword $(subst _eco, ,$(1))),FF,placement,_flow)
+	@sed -n '/^class/,$$$$p' $(BUILD_DIR)/$(1)/reports/hold_cells_FF.txt
+endef
+$(foreach name,$(HOLD_CELLS_NAMES),$(eval $(call hold_cells_rules,$(name))))
 
 # Worst slack by path class of a level's sign-off layout, setup at SS and
 # hold at FF, in build/LEVEL/reports/classes_*.txt. The timer reads the
