@@ -118,6 +118,11 @@ dict for {inst_name pins} $by_macro {
 }
 detailed_placement
 
+if {[info exists ::env(EARLY_CLOCK_REGISTERS)] && $::env(EARLY_CLOCK_REGISTERS) ne ""} {
+  source [file join $::env(DESIGN_DIR) .. scripts early_clock.tcl]
+}
+source [file join $::env(DESIGN_DIR) .. scripts scan_reorder.tcl]
+
 # ======================================================================
 # Port budgets and repair
 # ======================================================================

@@ -35,7 +35,19 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# The tree is built with its wires priced on M5. For the trunk's line-up
+# and the repairs after it, the clock wires are priced on the layer whose
+# estimate comes nearest the extracted arrivals: on the routed release 1.3
+# layout at FF, M5 read the register tree 49 to 57 ps later than
+# extraction and the trunk 9 ps later, M7 12 ps and 0 ps
+# (runs/r15_hold_cells.rst). The flow then judged the paths between the
+# partitions and the top's registers about 45 ps apart from sign-off.
+set_wire_rc -clock -layer $::env(TOP_REPAIR_CLOCK_LAYER)
 source [file join $::env(DESIGN_DIR) .. scripts top_clock_trunk.tcl]
+if {[info exists ::env(EARLY_CLOCK_REGISTERS)] && $::env(EARLY_CLOCK_REGISTERS) ne ""} {
+  source [file join $::env(DESIGN_DIR) .. scripts early_clock.tcl]
+}
+source [file join $::env(DESIGN_DIR) .. scripts scan_reorder.tcl]
 
 # ======================================================================
 # Port budgets and repair

@@ -12,6 +12,7 @@
 # without regard to the data paths and with a skew bound, because every
 # port register must stay near the mean arrival.
 export CTS_CLOCK_LAYER = M5
+export TOP_REPAIR_CLOCK_LAYER = M7
 export CTS_ARGS        = -buf_list BUFx12_ASAP7_75t_SL -max_skew 20 -max_slew 60 -no_timing \
                          -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL     = $(PROJECT_FLOW_DIR)/scripts/top_cts_prepare.tcl
