@@ -8,9 +8,8 @@ SHELL       := /bin/bash
 
 BUILD_DIR := $(CURDIR)/build$(if $(GRADE),/$(GRADE))
 
-# A grade's routed layouts go through a closure ECO before the final
-# stage
-FINAL_SOURCE := $(if $(GRADE),closed,routed)
+# The routed layouts go through a closure ECO before the final stage
+FINAL_SOURCE := closed
 
 # Cores of each sign-off run. Three top-level sign-off runs side by side
 # at the command's default took the machine's 47 GB, and two were killed.
@@ -83,8 +82,8 @@ $(foreach level,chase_dec sdfec,$(eval $(call synth_rules,$(level))))
 FLOORPLAN_SCRIPTS = flow/scripts/outline.tcl flow/scripts/place_pins.tcl flow/scripts/scan_swap.tcl \
                     flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/save_views.tcl
 PLACE_SCRIPTS     = flow/scripts/scan_stitch.tcl
-CTS_SCRIPTS       = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/report_stage.tcl
-ROUTE_SCRIPTS     = flow/scripts/report_stage.tcl
+CTS_SCRIPTS       = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/early_clock.tcl flow/scripts/report_stage.tcl
+ROUTE_SCRIPTS     = flow/scripts/groute_prepare.tcl flow/scripts/report_stage.tcl
 VIEW_SCRIPTS_PARTITION = flow/scripts/block_lef.tcl flow/scripts/block_timing.tcl
 
 define layout_rules

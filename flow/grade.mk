@@ -94,34 +94,47 @@ handoff-grade:
 endif
 
 # ======================================================================
-# Closure ECO of a grade
+# Closure ECO
 # ======================================================================
 
 # The last misses of a routed level are repaired on its extracted wires
-# by the kit update's ECO script, which finds no barred cell here. Only
-# the ends that miss the margin are repaired: padding the rest took 462
-# hold cells in one partition for 0.6 ps. The top keeps 1 ps above the
-# 6 ps that flat timing asks, since the detailed route of the repaired
-# nets moves hold by about that much.
+# by the kit update's ECO script, the product's with the installed kit's
+# rules and its own don't-use list, which bar nothing, and a grade's with
+# the updated kit's, where it finds no barred cell. Only the ends that
+# miss the margin are repaired: padding the rest took 462 hold cells in
+# one partition for 0.6 ps. The flow's placement estimate reads the delay
+# of long data wires higher than extraction does (a scan port's buffer
+# and its wire: 51 ps against 35 ps at FF), so hold that the flow
+# repaired to its margin can end below it. Each level keeps the 6 ps
+# that sign-off and flat timing ask, with the measured distance between
+# the ECO's extraction and sign-off's on top: in release 1.3's runs
+# sign-off read a partition's hold 0.7 ps and an in_ register's 2.5 ps
+# below the flow's extracted figure (runs/r15_hold_cells.rst), and the
+# detailed route of the repaired nets moves hold by about 1 ps.
 CLOSURE_SETUP_MARGIN           = 10
-CLOSURE_HOLD_MARGIN_chase_dec  = 7
-CLOSURE_HOLD_MARGIN_sdfec      = 7
+CLOSURE_HOLD_MARGIN_chase_dec  = 8
+CLOSURE_HOLD_MARGIN_sdfec      = 10
 CLOSURE_ROUNDS                 = 3
 CLOSURE_REPAIR_ARGS            = $(TOP_HOLD_REPAIR_ARGS)
+CLOSURE_RCX_RULES  = $(if $(GRADE),$(KIT_RCX_RULES),$(PLATFORM_DIR)/rcx_patterns.rules)
+CLOSURE_LAYER_RC   = $(if $(GRADE),$(KIT_LAYER_RC),$(PLATFORM_DIR)/setRC.tcl)
+CLOSURE_DONT_USE   = $(if $(GRADE),$(ECO_DONT_USE),$(PROJECT_DONT_USE))
+CLOSURE_BARRED     = $(if $(GRADE),$(ECO_BARRED))
+CLOSURE_KIT_FILES  = $(if $(GRADE),$(KIT_FILES),$(CLOSURE_RCX_RULES) $(CLOSURE_LAYER_RC))
 
 define closure_rules
 $(BUILD_DIR)/$(1)/closed.stamp: $(BUILD_DIR)/$(1)/routed.odb FORCE
-	$$(call stamp,$$< $(BUILD_DIR)/$(1)/routed.sdc flow/eco/eco.tcl $(KIT_FILES) flow/grade.mk,$(TOOL_VERSIONS) \
-	  $(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN_$(1)) $(CLOSURE_ROUNDS) $(CLOSURE_REPAIR_ARGS))
+	$$(call stamp,$$< $(BUILD_DIR)/$(1)/routed.sdc flow/eco/eco.tcl $(CLOSURE_KIT_FILES) flow/grade.mk,$(TOOL_VERSIONS) \
+	  $(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN_$(1)) $(CLOSURE_ROUNDS) $(CLOSURE_REPAIR_ARGS) $(CLOSURE_BARRED))
 
 $(BUILD_DIR)/$(1)/closed.odb: $(BUILD_DIR)/$(1)/closed.stamp
 	@rm -rf $(BUILD_DIR)/$(1)/reports/closure
 	@mkdir -p $(BUILD_DIR)/$(1)/reports/closure
 	@echo "Closure ECO of $(1), log in $(BUILD_DIR)/$(1)/reports/closure/closure.log"
 	ECO_FROZEN_DATABASE=$(BUILD_DIR)/$(1)/routed.odb ECO_FROZEN_SDC=$(BUILD_DIR)/$(1)/routed.sdc \
-	  ECO_DONT_USE='$$(strip $$(ECO_DONT_USE))' ECO_BARRED='$(ECO_BARRED)' ECO_REPORT_DIR=$(BUILD_DIR)/$(1)/reports/closure \
+	  ECO_DONT_USE='$$(strip $$(CLOSURE_DONT_USE))' ECO_BARRED='$(CLOSURE_BARRED)' ECO_REPORT_DIR=$(BUILD_DIR)/$(1)/reports/closure \
 	  ECO_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(CLOSURE_ROUNDS) \
-	  ECO_REPAIR_ARGS='$(CLOSURE_REPAIR_ARGS)' \
+	  ECO_REPAIR_ARGS='$(CLOSURE_REPAIR_ARGS)' RCX_RULES=$(CLOSURE_RCX_RULES) LAYER_PARASITICS_FILE=$(CLOSURE_LAYER_RC) \
 	  $$(call flow_run,$(1),flow/eco/eco.tcl) > $(BUILD_DIR)/$(1)/reports/closure/closure.log 2>&1 \
 	  || { grep -E '^(ECO|Error|\[ERROR)' $(BUILD_DIR)/$(1)/reports/closure/closure.log | tail -30; exit 1; }
 	cp $(call flow_results,$(1))/6_1_fill.odb $(BUILD_DIR)/$(1)/closed.odb
@@ -129,12 +142,10 @@ $(BUILD_DIR)/$(1)/closed.odb: $(BUILD_DIR)/$(1)/closed.stamp
 	@cat $(BUILD_DIR)/$(1)/reports/closure/eco_summary.txt
 endef
 
-ifneq ($(GRADE),)
 $(foreach level,chase_dec sdfec,$(eval $(call closure_rules,$(level))))
 
 .PHONY: closed-chase_dec closed-sdfec
 closed-chase_dec closed-sdfec: closed-%: $(BUILD_DIR)/%/closed.odb
-endif
 
 # ======================================================================
 # Targets of a grade

@@ -33,7 +33,7 @@ foreach barred $::env(ECO_BARRED) {
     }
   }
 }
-set barred_expression "^([join $::env(ECO_BARRED) |])_ASAP7_75t_"
+set barred_expression [expr {[llength $::env(ECO_BARRED)] ? "^([join $::env(ECO_BARRED) |])_ASAP7_75t_" : "^$"}]
 
 # ======================================================================
 # Procedures
@@ -211,11 +211,14 @@ set before_nets  [signal_nets]
 # ======================================================================
 
 # XOR2xp5 and XNOR2xp5 take the x2 cell of the same Vt, which has the
-# same pins and the same input capacitance.
+# same pins and the same input capacitance. Only the cells that
+# ECO_BARRED names are replaced: a closure ECO of the frozen design,
+# which bars none, keeps them.
 set swapped {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(XOR2|XNOR2)xp5_(ASAP7_75t_\w+)$} $master -> function suffix]} continue
+  if {"${function}xp5" ni $::env(ECO_BARRED)} continue
   set twin [$db findMaster ${function}x2_$suffix]
   if {$twin eq "NULL"} {
     utl::error FLW 1012 "ECO: no ${function}x2_$suffix for [$inst getName]"
@@ -232,6 +235,7 @@ set majority 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^MAJIxp5_(ASAP7_75t_\w+)$} $master -> suffix]} continue
+  if {"MAJIxp5" ni $::env(ECO_BARRED)} continue
   set gate_master     [$db findMaster MAJx2_$suffix]
   set inverter_master [$db findMaster INVx1_$suffix]
   if {$gate_master eq "NULL" || $inverter_master eq "NULL"} {

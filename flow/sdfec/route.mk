@@ -9,5 +9,5 @@
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# The hold repair after global route takes the top's own options
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/scripts/top_groute_prepare.tcl
+# The repair after global route repairs setup alone
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/scripts/groute_prepare.tcl
