@@ -200,6 +200,15 @@ define expect_fail
 	@echo "$(1): failed as expected"
 endef
 
+# hold_cells_case LEVEL SPEF NAME: the hold cell count of the partition's
+# final layout with the given level and parasitics
+hold_cells_case = HOLD_LEVEL=$(1) HOLD_CORNER=FF HOLD_DATABASE=$(BUILD_DIR)/chase_dec/final.def \
+  HOLD_LEF_FILES='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SYNTH_LEFS)' \
+  HOLD_SPEF=$(2) HOLD_LIB_FILES='$(call class_libs,FF)' HOLD_SDC_FILES=constraints/chase_dec_func.sdc \
+  HOLD_REPORT=$(CASE_DIR)/hold_cells_$(3).txt HOLD_ENDS=$(CASE_DIR)/hold_cells_$(3).csv \
+  $(CHECK_EXE) -exit -no_splash scripts/hold_cells.tcl > $(CASE_DIR)/hold_cells_$(3).log 2>&1 \
+  || touch $(CASE_DIR)/hold_cells_$(3).log.failed
+
 .PHONY: checks-fail
 checks-fail:
 	@rm -rf $(CASE_DIR)
@@ -243,3 +252,9 @@ checks-fail:
 	  FLAT_INSTANCE_SPEF='u_dec3 $(CASE_DIR)/chase_dec_slow.spef' > $(CASE_DIR)/flat.log 2>&1 || touch $(CASE_DIR)/flat.log.failed
 	@grep -E '^(PASS|FAIL|Flat timing: flat_)' $(CASE_DIR)/flat.log
 	$(call expect_fail,Flat timing,$(CASE_DIR)/flat.log,^FAIL\s+flat_func_slow_setup ^Flat\stiming:\sflat_func_slow_setup\sworst.*u_dec3/)
+
+	@echo "Hold cells: the partition's layout read as the top, then without its parasitics"
+	@$(call hold_cells_case,sdfec,$(BUILD_DIR)/chase_dec/final.spef,level)
+	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_level.log,^FAIL\shold_cells:\sthe\sdatabase\sholds\schase_dec,\snot\ssdfec)
+	@$(call hold_cells_case,chase_dec,$(CASE_DIR)/no_such.spef,spef)
+	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_spef.log,^FAIL\shold_cells:\sSPEF.*cannot\sread)

@@ -146,7 +146,7 @@ TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl
 # ======================================================================
 
 TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_input_hold.tcl \
-                  flow/scripts/top_cts_repair.tcl \
+                  flow/scripts/top_cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/early_clock.tcl \
                   flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS) $(GRADE_SDC) $(GRADE_FLOW_FILES)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
@@ -166,7 +166,7 @@ cts-sdfec: $(TOP_DIR)/cts.odb
 # Routing
 # ======================================================================
 
-TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk flow/scripts/top_groute_prepare.tcl $(TOP_REPORT_SCRIPTS) $(GRADE_FLOW_FILES)
+TOP_ROUTE_SCRIPTS = flow/sdfec/route.mk flow/scripts/groute_prepare.tcl $(TOP_REPORT_SCRIPTS) $(GRADE_FLOW_FILES)
 
 # Global route, judged with its congestion picture before the detailed
 # route starts
