@@ -105,14 +105,15 @@ endif
 # one partition for 0.6 ps. The flow's placement estimate reads the delay
 # of long data wires higher than extraction does (a scan port's buffer
 # and its wire: 51 ps against 35 ps at FF), so hold that the flow
-# repaired to its margin can end below it. Each level keeps the 6 ps
-# that sign-off and flat timing ask, with the measured distance between
-# the ECO's extraction and sign-off's on top: in release 1.3's runs
-# sign-off read a partition's hold 0.7 ps and an in_ register's 2.5 ps
-# below the flow's extracted figure (runs/r15_hold_cells.rst), and the
-# detailed route of the repaired nets moves hold by about 1 ps.
+# repaired to its margin can end below it. Sign-off reads hold at FF
+# lower than the ECO's extraction by up to 2.8 ps in the partition, where
+# the grade's partition closed to 7 ps signed off at 5.1 ps, and by 2.5 ps
+# on most in_ registers at the top, up to 6.7 ps on one branch of them
+# (runs/r15_hold_cells.rst). The margins cover the partition's distance
+# and the top's usual one above the 6 ps kept; the top's worst branch is
+# left to sign-off's own figure.
 CLOSURE_SETUP_MARGIN           = 10
-CLOSURE_HOLD_MARGIN_chase_dec  = 8
+CLOSURE_HOLD_MARGIN_chase_dec  = 9
 CLOSURE_HOLD_MARGIN_sdfec      = 10
 CLOSURE_ROUNDS                 = 3
 CLOSURE_REPAIR_ARGS            = $(TOP_HOLD_REPAIR_ARGS)
