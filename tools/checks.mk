@@ -257,4 +257,4 @@ checks-fail:
 	@$(call hold_cells_case,sdfec,$(BUILD_DIR)/chase_dec/final.spef,level)
 	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_level.log,^FAIL\shold_cells:\sthe\sdatabase\sholds\schase_dec,\snot\ssdfec)
 	@$(call hold_cells_case,chase_dec,$(CASE_DIR)/no_such.spef,spef)
-	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_spef.log,^FAIL\shold_cells:\sSPEF.*cannot\sread)
+	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_spef.log,^FAIL\shold_cells:\scannot\sread.*no_such.spef)
