@@ -404,3 +404,95 @@ lists the faults that a case showed.
 
 The cases that showed no fault, with their figures, are kept in the grade's
 run record (runs/r14_grade_1100.rst, section 3).
+
+7. Review of the hold repair of release 1.3
+===========================================
+
+Sections 7.5, 9, 10 and 13.1 to 13.4 of the specification, as revised for
+release 1.3, were reviewed before its release run by working concrete cases
+through them: an ``in_`` register at FF and SS, the paths from the input
+registers to the deal registers in both modes, the paths into and out of a
+partition against the boundary's hold budget, a scan chain across a clock
+gate copy in shift mode, and the grade at 0.909 ns. The figures came from
+sign-off's reports and the per-end hold tables of the development layouts
+(runs H7 and H8 of runs/r15_hold_cells.rst). The following table lists the
+faults that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The closure ECO's margins were set from one end each. On 29 ``in_``
+       registers of one register tree branch (11 clock stages not shared
+       with the reference, for example ``u_input.llr_q[775]``: 18.52 ps on
+       the flow's extraction, 11.88 ps at sign-off) sign-off reads hold 5.0
+       to 6.7 ps lower, and in the partition up to 2.8 ps lower
+       (``g_unit[0].u_locator.stage1_parity/SI``). An end left at 10 ps by
+       the ECO on that branch would sign off near 2.3 ps, one left at 8 ps
+       in the partition near 4.2 ps.
+     - high
+     - The partition's closure margin is 9 ps. The top's stays at 10 ps,
+       and section 9.3 states that it does not cover that branch and that
+       sign-off's own figure holds the 6 ps. Selecting the ECO's ends from
+       sign-off's timing, and the cause of the branch's distance, are open.
+     - Sign-off's hold at FF of each level in run R15, and the flat timing
+       check, against 6 ps.
+   * - V2
+     - Section 13.4 kept the grade's closure margin at 7 ps as "1 ps above
+       the target, since sign-off reads up to 1.3 ps less", which gives
+       5.7 ps before the route moves hold. With V1's distances it gives
+       -0.7 ps at the top. The grade's partition, closed at 7 ps in a
+       development run, signed off at +5.1 ps.
+     - high
+     - Section 13.4 takes the margins of section 9.3 (9 ps and 10 ps).
+     - The grade's sign-off hold at FF at both levels in run R15.
+   * - V3
+     - Section 7.5 puts the top's registers 0 to 14 ps after the
+       partitions' at FF, never before them. The line-up is made on an
+       estimate that reads the top's registers 12 ps later than extraction,
+       so after routing the partitions come about 4 to 10 ps after the top's
+       mean at FF (development layout: top mean 208.2 ps, partition
+       insertion 108.1 ps, partition pins 109.6 to 111.4 ps). Sections 7.5
+       and 13.3 also said that the flow repairs this, where only the repair
+       after the tree and the closure ECO repair hold.
+     - medium
+     - Section 7.5 states the target at placement and the routed line-up,
+       with the flat timing check as the check of the boundary after
+       routing, and names the repairs. An offset of the line-up by the
+       estimate's 12 ps was not made.
+     - Flat timing of run R15 at FF and SS in both modes, 6 ps or more on
+       the paths across the boundary.
+   * - V4
+     - Section 7.5 counted 442 registers of the south margin on the
+       register tree, but 112 of them are the ``clk_pm`` readout
+       flip-flops. Sign-off finds 6,010 ``clk_core`` and 112 ``clk_pm``
+       registers at the top.
+     - low
+     - 330 ``clk_core`` registers in the south margin, the 112 readout
+       flip-flops on the ``clk_pm`` tree.
+     - Scan shift simulation of run R15 (chain 8 holds 112 flip-flops).
+   * - V5
+     - Section 10.1 held a placeholder where the chain lengths of the
+       release run belong.
+     - low
+     - The lengths of run R15 are given.
+     - Scan shift simulation of run R15.
+
+The cases that showed no fault were: the ``in_`` registers at SS (at least
+45.7 ps of hold); the input-to-deal paths (12.1 ps on data and 10.7 ps on
+scan inputs at FF, the same in both modes); the paths into a partition
+(9.0 ps in the partition alone and 23.4 ps at the top against the view at
+FF) and out of it (44.6 ps at the partition's ``dec_`` outputs, 36.1 ps at
+the merge registers), each repaired on one side; the scan and reset rows of
+the boundary budget; shift hold across gate copies (7.7 ps at FF on
+``u_buffer.lookup_llr[152]`` to ``lookup_llr[401]/SI``, on different copies);
+no chain ending on a synchronizer's first stage; and the grade's budgets at
+0.909 ns. Flat timing was not rerun for the review, the grade's setup after
+the closure ECO was not checked, and the flow's shift-mode timing through
+clock gates was not checked.

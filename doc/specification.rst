@@ -471,9 +471,9 @@ double width and double spacing.
 
 The register tree holds the top's registers and clock gates, which the
 script finds by query: 5,162 registers in the west strip (input, deal and
-scan registers), 518 in the east strip (merge and output registers), 442 in
-the south margin (readout side, counters, configuration and resets), and 18
-clock gates. The partitions' clock pins are taken off the clock net before
+scan registers), 518 in the east strip (merge and output registers), 330 in
+the south margin (counters, configuration and resets), and 18 clock gates.
+The 112 readout flip-flops of the south margin are on the ``clk_pm`` tree. The partitions' clock pins are taken off the clock net before
 the tree builder runs, so that it builds one tree over all of the top's
 registers at once, with the gated branches balanced against the free ones
 and a skew bound of 20 ps.
@@ -490,8 +490,16 @@ partitions' registers, never before them. At SS the two sides then differ
 by about the difference in how the two trees scale between corners, from
 8 ps (run T13) to 25 ps (run T10). Where that gap puts the partitions
 later, it raises the hold need of the paths into them at SS, which the
-flow repairs at SS as well as FF, and costs setup on the paths out of
-them, which have room for it.
+repair after the tree and the closure ECO meet at SS as well as FF, and
+costs setup on the paths out of them, which have room for it.
+
+The line-up holds at placement. The estimate that it is made on reads the
+top's registers about 12 ps later than extraction and the partitions' clock
+pins as extracted (section 7.5, below), so after routing the partitions'
+registers come about 4 to 10 ps after the top's mean at FF (release 1.3)
+and 9 to 13 ps after it in the grade (run G2). The flat timing check holds
+the paths across the boundary at 6 ps of hold or more at FF and SS, which
+is the check of the line-up after routing.
 
 All clock buffers are BUFx12 in SLVT. A buffer with a short load takes
 about 22 ps at SS against 27 ps in LVT, and a stage of the tree with its
@@ -524,6 +532,26 @@ not shorten the top's latency. At SS the partition side is 8 ps later.
 After routing, the mean arrival at the top's registers is 329 ps at SS,
 256 ps at TT and 216 ps at FF, against 431, 323 and 262 ps in release 1.0.
 
+The tree is built with its wires priced on M5. The trunk's line-up and the
+repairs after the tree price the clock wires on M7 (release 1.3). On the
+routed layout of run H7 at FF, the estimate on M5 read the top's registers
+49 to 57 ps later than extraction and the partitions' clock pins 9 ps
+later; on M7 it read them 12 ps and 0 ps later (runs H7 and H8 of
+runs/r15_hold_cells.rst). With M7 the line-up put no delay buffer on either
+side, where it had put one on the register tree.
+
+Two earlier clock branches for port registers were tried in release 1.3
+(flow/scripts/early_clock.tcl, runs H2 and H3) and are not used. Moving the
+clock gate copies of the partition's receive registers one buffer up the
+tree loaded the upper nets with the gates' pins and a long wire to the west
+edge: the partition's mean arrival rose by 11 ps at FF, sign-off read setup
++38.2 ps and hold +5.5 ps, and the port registers' skew failed at SS (66.8 ps
+against 50). Moving the 28 leaf buffers of the top's ``in_`` registers one
+level up put those registers 34.6 ps before the mean at SS and others 33.4 ps
+after it at FF, beyond the tree's 30 ps target, and the top took 9,186 delay
+cells against 6,148 without it: 5,102 at the ``in_`` registers and 2,286 at
+the deal registers behind them, whose hold the earlier launch took away.
+
 The port budgets count from a reference register near the mean arrival. The
 timer removes no common-path pessimism between that reference and a capture
 register, although the two share the upper levels of the register tree
@@ -549,7 +577,7 @@ port registers against the level's mean         within 30 ps, at SS, TT and FF, 
 partition clock pins                            within 5 ps of each other, at SS and FF
 partition registers, cells from the pin         four for most, with the clock gates copied
                                                 for every 20 registers
-partition registers against the top's mean      0 to 14 ps earlier, at FF
+partition registers against the top's mean      0 to 14 ps earlier, at FF, at placement
 SRAM clock pins                                 before the registers that feed them
 gated branches                                  balanced with the free ones to the same target
 trunk                                           double width and double spacing
@@ -621,9 +649,13 @@ counts from a reference register near the mean clock arrival, and the timer
 credits none of the clock path that the two share, so the 5% derates act on
 both whole latencies, about 216 ps each at FF, and leave about 50 ps of hold
 to fill at each bit on the flow's timer. The largest delay cell gives about
-44 ps at FF, so most bits take two cells (2.10 a bit). The planned size of
-the top is therefore about 37,000 cells, and of both levels about 233,000.
-U stays at 8, and no logic was added or removed to reach either figure.
+44 ps at FF, so most bits take two cells (2.10 a bit).
+
+Release 1.3 took the delay cells out at their cause (section 9.3, and
+runs/r15_hold_cells.rst), and both levels place 224,821 cells in its
+release run R15 (8 x 23,946 and 33,253), 1.3% above the 222,000 of the
+first plan. U stays at 8, and no logic was added or removed to reach
+either figure.
 
 8. Power and IR drop
 ====================
@@ -769,6 +801,33 @@ in all. The wire from the west partition's ``dec_`` pins to the east strip is
 about 228 um. Sign-off does not judge whether the budgets of the levels match,
 so flat timing across both levels checks these paths (section 12).
 
+The boundary between the levels has a hold budget of its own, as below.
+Each path across it is repaired once, on the side that the constraints
+give it, and flat timing across both levels holds the sum at 6 ps or more
+at FF and SS in both modes (section 12).
+
+==================================  ============================  ==============================================
+Path                                Minimum delay at the pin      Side that repairs
+==================================  ============================  ==============================================
+top register to ``cw_`` pin to      0 from the partition's mean   the partition from its pin to the receive
+partition register                  (flow: -4 ps, section 9.3)    register; the top up to the pin, against the
+                                                                  partition's timing view
+partition register to ``dec_`` pin  0 from the partition's mean   the top from the pin to its merge registers,
+to top merge register                                             against the view; the partition pads none
+top scan port to partition scan     0 from the mean at both       the partition from its pin to the chain's
+input                               levels (flow: -4 ps)          first flip-flop
+released ``rst_core_n``             0 from the partition's mean   the partition (removal), the top up to the pin
+==================================  ============================  ==============================================
+
+The codeword inputs keep the minimum delay of 0. In release 1.3 a minimum
+of 15 ps at the ``cw_`` pins, with the top's clock to output and wire as its
+ground, raised the partition's cells on its port inputs from 480 to 561
+(run H6 of runs/r15_hold_cells.rst): the need that was left still took the
+repair's smallest delay cell, HB1xp67, once or twice a bit. With the 0 ps
+budget flat timing reads at least 28.4 ps of hold slack at FF on the paths
+into the partitions (run H5), so the paths need about the delay that they
+have; the budget only decides on which side it stands.
+
 The partition's timing views are written one corner in a session, because
 with several corners loaded the fast view carries the slow clock to output
 and hides hold misses at the top. They are written from constraints without a
@@ -788,13 +847,51 @@ free utilization in every partition         6 points        larger replacement c
 SLVT cells at each level                    25% at most     the specification's limit, LVT unrestricted
 hold slack of the partition alone           6 ps or more    flat timing reads hold inside a partition
                                                             a few ps worse than the partition alone
-hold slack of the top                       6 ps or more    the same reserve; the top's flow repairs
-                                                            to 12 ps, since the routed top loses 3
-                                                            to 5 ps against its global route and
-                                                            sign-off reads up to 1.3 ps less than
-                                                            the flow (runs T11, T12)
+hold slack of the top                       6 ps or more    the same reserve
 latency                                     20 of 24        four cycles held back for closure
 ==========================================  ==============  ==================================================
+
+Hold is repaired in three places, each with a margin taken from what was
+measured between the timer that repairs and sign-off's (release 1.3, runs
+H1 to H8 and R15a of runs/r15_hold_cells.rst, counted by
+scripts/hold_cells.tcl for each end that a hold cell serves).
+
+==========================================  ==========================  =====================================================
+Repair                                      Margin                      Reason
+==========================================  ==========================  =====================================================
+after the tree, on the flow's placement     7 ps in the partition,      at the partition's ends the flow's estimate and
+estimate                                    12 ps at the top, the ends  sign-off differ by a median of 0 ps by class, and
+                                            that miss it at the top     sign-off reads less by 2.6 to 6.7 ps at the tenth
+                                            only                        percentile on register, port and SRAM ends; at the
+                                                                        ``in_`` registers by +2.6 ps at the median and
+                                                                        -0.8 ps at the tenth percentile, and the routed top
+                                                                        loses 3 to 5 ps against its estimate
+the ``in_`` registers' delay cells at the   12 ps                       as above (flow/scripts/top_input_hold.tcl)
+top, sized before the repair
+after global route                          none: setup only            on the global route's estimate the top found 1,732
+                                                                        hold misses after the tree's repair and took 1,764
+                                                                        cells, the partition 13 and 320, most of which
+                                                                        sign-off did not need
+closure ECO of the routed level, on its     9 ps in the partition,      sign-off reads hold up to 2.8 ps below the ECO's
+extracted wires, missed ends only           10 ps at the top            extraction in the partition and up to 2.4 ps on most
+                                                                        ``in_`` registers, and the route of the repaired nets
+                                                                        moves hold by about 1 ps
+==========================================  ==========================  =====================================================
+
+The closure margins do not cover every measured distance. On 29 ``in_``
+registers of one branch of the register tree, with 11 clock stages not
+shared with the reference, sign-off read hold 5.0 to 6.7 ps below the
+flow's extraction (run H8), so such an end left at 10 ps by the ECO would
+sign off near 2.3 ps. Sign-off's own figure at FF is therefore what holds
+the 6 ps, and it is read for every release (section 12). Selecting the
+ECO's ends from sign-off's timing is open (design review, finding V1).
+
+The codeword and scan inputs of the partition take 4 ps more hold in the
+flow than their budget (-4 ps of minimum delay outside), since their budget
+counts from the mean clock arrival, which comes about 10 ps earlier at FF
+after extraction than in the estimate while the edge registers move less.
+The top prices its clock wires on M7 for the trunk's line-up and the
+repairs after the tree (section 7.5).
 
 The 6 points are about 590 um2 of a 9,790 um2 partition. A replacement adds
 0.03 um2 (XOR2xp5 or XNOR2xp5 to its x2 form) to 0.07 um2 (MAJIxp5 to MAJx2
@@ -828,9 +925,31 @@ top's clk_core flip-flops are shared out by lane. Chains k and k+4 (k from
 0 to 3) take the strip registers of lane k, and chains 0 and 4 also take those
 of the south margin. The lengths in the table are the plan's estimates. The
 routed layouts have partition chains of 851, 851, 851 and 850 flip-flops, top
-chains 0 to 7 of 4,276, 4,117, 4,115, 4,110, 4,276, 4,116, 4,114 and 4,110,
-and a clk_pm chain of 112, as traced by the scan shift simulation. At 100 MHz
-a load of the longest chain takes 42.8 us.
+chains 0 to 7 of 4,277, 4,115, 4,114, 4,112, 4,277, 4,114, 4,114 and
+4,111, and a clk_pm chain of 112, as traced by the
+scan shift simulation of run R15. The top's chains differ from release to
+release by one or two flip-flops (4,277, 4,116, 4,113, 4,112, 4,276, 4,116,
+4,112 and 4,112 in run R15a), since they are cut from the top's placement,
+which follows the partition's timing views.
+
+The chains are stitched by location after the first global placement,
+before the clock tree exists, and ordered again once the tree stands
+(flow/scripts/scan_reorder.tcl). Each run of flip-flops between a port, a
+partition pin or a chain end keeps its members, its first and its last
+flip-flop, and is ordered so that flip-flops on the same clock net follow
+each other: the clock nets by nearest neighbour from the first flip-flop,
+and the flip-flops of each net by nearest neighbour among them. Only scan
+inputs are reconnected, and buffers that served a scan input alone are
+removed. Two neighbours on the same clock net share their whole clock path,
+so a shift path between them needs no hold delay for skew or for the
+derates on the clock paths. In the release run R15 neighbours on
+different clock nets fell from 1,677 to 219 in the partition and from 3,433
+to 268 at the top, the scan wiring from 6,819 to 6,145 um and from 28,943 to
+15,822 um (Manhattan distance between the cells), and the top lost 396
+buffers that served a scan input alone. The delay cells on scan inputs fell
+from 479 to 60 a partition and from 2,231 to 269 at the top
+(runs/r15_hold_cells.rst). At 100 MHz a load of the longest chain takes
+42.8 us.
 
 10.2 Scan cells and resets
 --------------------------
@@ -1149,7 +1268,8 @@ The line-up of section 7.5 is made at placement at FF, where the grade's
 partition registers stand at 228.8 ps and the top's at 233.0 ps (run G2).
 After routing, the partition registers come 9 to 13 ps after the top's mean
 at FF and 25 to 30 ps after it at SS. The paths into the partitions carry
-that hold, which the flow repairs at SS and FF, and the paths out of them
+that hold, which the repair after the tree and the closure ECO meet at SS
+and FF, and the paths out of them
 lose that setup. In run G2 flat timing gives them +16.3 ps of hold at FF
 and +72.3 ps of setup at SS.
 
@@ -1171,9 +1291,8 @@ hold margin of the flow's repair            7 ps and    as in the product (secti
 hold slack at FF, each level and flat       6 ps        flat timing reads hold inside a partition a few
                                                         ps worse than the partition alone, and the
                                                         flat timing check holds it
-closure ECO hold margin                     7 ps        1 ps above the target, since sign-off reads
-                                                        up to 1.3 ps less than the flow and the detailed
-                                                        route of the repaired nets moves hold as well
+closure ECO hold margin                     9 ps and    as in the product (section 9.3)
+                                            10 ps
 SLVT cells at each level                    25%         at most, the specification's limit
 ==========================================  ==========  ====================================================
 
