@@ -583,3 +583,157 @@ stage.
      - --
      - --
      - r14_grade_1100.rst
+   * - R15a
+     - all six
+     - b6bd873
+     - release 1.2 run in one piece, 48 of 48 steps, SIGNOFF PASS
+     - --
+     - 0
+     - --
+     - 1 edge
+     - 0
+     - --
+     - r15_hold_cells.rst
+   * - H1
+     - both
+     - dev, before 0ee44d3
+     - chains by clock net, sign-off timing
+     - 0 (+72.8)
+     - 0
+     - +4.3
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - H2
+     - chase_dec
+     - dev, before 0ee44d3
+     - earlier receive register clock, not kept
+     - 0 (+38.2)
+     - 0
+     - +5.5
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - H3
+     - sdfec
+     - dev, before 0ee44d3
+     - earlier in_ register clock, not kept, port skew failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - H5
+     - both
+     - dev, before 0ee44d3
+     - closure ECO of the product, sign-off timing
+     - 0 (+66.4)
+     - 0
+     - +6.5
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - H6
+     - chase_dec
+     - dev, before 0ee44d3
+     - 15 ps at the cw_ pins, not kept
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - H7
+     - both
+     - dev, before 0ee44d3
+     - setup alone at global route, sign-off timing
+     - 0 (+62.0)
+     - 0
+     - +6.4
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - H8
+     - both
+     - dev, before 0ee44d3
+     - clock wires on M7 at the top, sign-off timing
+     - 0 (+60.7)
+     - 0
+     - +7.7
+     - --
+     - --
+     - --
+     - r15_hold_cells.rst
+   * - R15
+     - chase_dec
+     - 0ee44d3
+     - release run, SIGNOFF PASS
+     - 0 (+60.7)
+     - 0
+     - +7.8
+     - 12 edges
+     - 0
+     - 3,369
+     - r15_hold_cells.rst
+   * - R15
+     - sdfec
+     - 0ee44d3
+     - release run, SIGNOFF PASS
+     - 0 (+163.6)
+     - 0
+     - +4.5
+     - --
+     - 0
+     - 4,576
+     - r15_hold_cells.rst
+   * - R15
+     - chase_dec_eco
+     - 0ee44d3
+     - release run, SIGNOFF PASS
+     - 0 (+57.3)
+     - 0
+     - +7.8
+     - --
+     - --
+     - 3,425
+     - r15_hold_cells.rst
+   * - R15
+     - sdfec_eco
+     - 0ee44d3
+     - release run, SIGNOFF PASS
+     - 0 (+141.1)
+     - 0
+     - +5.1
+     - --
+     - --
+     - 4,577
+     - r15_hold_cells.rst
+   * - R15
+     - chase_dec_1100
+     - 0ee44d3
+     - release run, SIGNOFF PASS
+     - 0 (+31.2)
+     - 0
+     - +7.4
+     - 38 edges
+     - 0
+     - 3,421
+     - r15_hold_cells.rst
+   * - R15
+     - sdfec_1100
+     - 0ee44d3
+     - release run, SIGNOFF PASS
+     - 0 (+99.0)
+     - 0
+     - +8.1
+     - --
+     - 0
+     - 4,656
+     - r15_hold_cells.rst
