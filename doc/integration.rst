@@ -103,14 +103,15 @@ partition from its clock pin.
 =====================================  ==========  ==========  ==========
 Mean ``clk_core`` arrival              SS          TT          FF
 =====================================  ==========  ==========  ==========
-block registers, frozen                328.7 ps    255.6 ps    216.0 ps
-block registers, ECO                   338.6 ps    263.3 ps    222.4 ps
-partition registers, from its pin      171.4 ps    130.6 ps    107.9 ps
+block registers, frozen                307.4 ps    240.8 ps    204.6 ps
+partition registers, from its pin      171.0 ps    130.1 ps    107.4 ps
 =====================================  ==========  ==========  ==========
 
-Every register on a port path lies within 18.8 ps of that mean at every
-corner, against the 30 ps that the block keeps. Release 1.0 gave 431.1,
-323.3 and 262.3 ps at the block's registers.
+These are the figures of release 1.3 (run R15). Every register on a port
+path lies within 22.7 ps of that mean at every corner, against the 30 ps
+that the block keeps. Release 1.1 gave 328.7, 255.6 and 216.0 ps at the
+block's registers, and 338.6, 263.3 and 222.4 ps after the ECO; release 1.0
+gave 431.1, 323.3 and 262.3 ps.
 
 Inside the block the clock pin feeds two trees: a trunk to the eight
 partitions' clock pins, which arrive within 1 ps of each other, and one
@@ -119,6 +120,15 @@ section 7.5). A partition placed elsewhere, or another block that takes
 the views of ``chase_dec``, must clock its pin early by the partition's
 insertion delay of the table above, which its Liberty views carry as
 minimum and maximum clock tree paths.
+
+A partition used on its own keeps the hold budget of its boundary
+(specification, section 9.2). Its codeword, reset and scan inputs are
+repaired inside it from the pin to the first register against a minimum
+delay of 0 after its mean clock arrival, and its ``dec_`` outputs pad
+nothing, so the block that drives or captures them repairs the rest
+against the partition's Liberty views. In the block the paths into the
+partitions keep at least 15.7 ps of hold at FF in flat timing and the paths
+out of them 41.3 ps (run R15).
 
 4.2 Resets
 ----------
@@ -185,11 +195,11 @@ registers stand at the pins.
 
 The supplies are VDD and VSS at 0.70 V nominal, 0.63 V at the slow corner and
 0.77 V at the fast corner. On the testbench's sustained workload at TT one
-instance draws 378.7 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
-the release run of release 1.1: 43.3 mW in each of the eight partitions and
-32.2 mW in the block's own cells. The SRAMs' share rests on their
-typical-only view and 2 mW a macro, and is an estimate. The ECO block draws
-383.6 mW, about 1% more.
+instance draws 377.8 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
+the release run of release 1.3 (R15): 43.3 mW in each of the eight
+partitions and 31.4 mW in the block's own cells. The SRAMs' share rests on
+their typical-only view and 2 mW a macro, and is an estimate. The ECO block
+draws 382.6 mW, about 1% more.
 
 The block's static IR drop limit is 3% per rail, from the bump sites to the
 cells, shared as 2.0% at the block's top level and 1.0% in a partition. It
@@ -317,11 +327,11 @@ Item                                   Product                 Grade
 ``clk_core`` period                    1.000 ns                0.909 ns
 outside budget of ``in_``, ``out_``    350 ps, 400 ps          350 ps, 400 ps
 ``clk_pm`` and scan shift              250 MHz, 100 MHz        250 MHz, 100 MHz
-mean ``clk_core`` arrival, SS/TT/FF    328.7/255.6/216.0 ps    332.7/258.3/218.0 ps
-partition insertion delay, SS/TT/FF    171.4/130.6/107.9 ps    169.7/128.0/105.3 ps
-power at TT, workload                  378.7 mW, ECO 383.6     417.1 mW
-current a rail at 0.70 V               541 mA                  596 mA
-static IR drop, top VDD and VSS        0.79% and 0.84%         0.90% and 0.92%
+mean ``clk_core`` arrival, SS/TT/FF    307.4/240.8/204.6 ps    350.2/272.7/230.9 ps
+partition insertion delay, SS/TT/FF    171.0/130.1/107.4 ps    175.0/133.4/110.2 ps
+power at TT, workload                  377.8 mW, ECO 382.6     415.8 mW
+current a rail at 0.70 V               540 mA                  594 mA
+static IR drop, top                    0.77%, ECO 0.79%        0.98%
 static IR drop, partition              0.83%                   0.91%
 hand-off folder                        build/handoff/frozen,   build/handoff/1100
                                        build/handoff/eco
