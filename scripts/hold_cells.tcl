@@ -117,11 +117,11 @@ proc is_hold_cell {inst} {
 
 # A cell that a hold repair inserted, by its name: the repair's hold
 # buffers (holdN) and the top's delay cells of the input registers
-# (NAME_hold). Other delay-cell masters are buffers of the design and
+# (NAME_holdN). Other delay-cell masters are buffers of the design and
 # setup repairs and of the ports, which take HB1xp67 as their smallest
 # buffer.
 proc is_hold_origin {inst} {
-  regexp {(^hold[0-9]+$)|(_hold$)} [$inst getName]
+  regexp {(^hold[0-9]+$)|(_hold[0-9]*$)} [$inst getName]
 }
 
 proc is_passing {inst} {
