@@ -353,4 +353,8 @@ HB1xp67 hold cells (+31.2 ps, from +47.2 ps in R15a).
   layouts' estimate uses the installed kit's wire RC.
 * The partition's layout picture (runs/chase_dec_layout.png) was not made
   again.
+* The counts of this record were made with scripts/hold_cells.tcl of
+  commit 6ff1e0b. The release commit's version names the top's ``in_``
+  delay cells only without the number that the repair appends, so its
+  "hold" column misses them; the "cells" column is the same.
 
