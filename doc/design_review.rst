@@ -496,3 +496,16 @@ no chain ending on a synchronizer's first stage; and the grade's budgets at
 0.909 ns. Flat timing was not rerun for the review, the grade's setup after
 the closure ECO was not checked, and the flow's shift-mode timing through
 clock gates was not checked.
+
+A second working of the same cases gave four further points, none of which
+breaks a limit, and which are open. The partition's 112 ``dec_`` outputs
+are driven by port buffers in HB1xp67 (about 28 ps at FF and 40 ps at SS),
+which the boundary table's "pads none" does not count as hold cells but
+which cost setup on those paths. The scan order can split the clock net of
+a run's last flip-flop when that net is also the first flip-flop's, which
+adds one crossing between nets. At the top 104 of the scan ends with delay
+cells are between flip-flops on one clock net, all with at least 10.2 ps
+of raw slack, so their cells come from the repair after the tree and are
+not needed. Flat hold keeps 28.4 ps on the paths into the partitions in run
+H5, about 22 ps above its target, so section 9.2's statement that these
+paths need about the delay that they have is too strong.

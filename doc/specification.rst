@@ -825,8 +825,9 @@ ground, raised the partition's cells on its port inputs from 480 to 561
 (run H6 of runs/r15_hold_cells.rst): the need that was left still took the
 repair's smallest delay cell, HB1xp67, once or twice a bit. With the 0 ps
 budget flat timing reads at least 28.4 ps of hold slack at FF on the paths
-into the partitions (run H5), so the paths need about the delay that they
-have; the budget only decides on which side it stands.
+into the partitions (run H5) and 15.7 ps in the release run R15, so the
+budget decides on which side the delay stands, and the repair's smallest
+cell sets how much of it there is.
 
 The partition's timing views are written one corner in a session, because
 with several corners loaded the fast view carries the slow clock to output
