@@ -82,8 +82,11 @@ $(foreach level,chase_dec sdfec,$(eval $(call synth_rules,$(level))))
 FLOORPLAN_SCRIPTS = flow/scripts/outline.tcl flow/scripts/place_pins.tcl flow/scripts/scan_swap.tcl \
                     flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/save_views.tcl
 PLACE_SCRIPTS     = flow/scripts/scan_stitch.tcl
-CTS_SCRIPTS       = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/early_clock.tcl flow/scripts/report_stage.tcl
-ROUTE_SCRIPTS     = flow/scripts/groute_prepare.tcl flow/scripts/report_stage.tcl
+CTS_SCRIPTS       = flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/early_clock.tcl flow/scripts/report_stage.tcl \
+                    flow/scripts/delay_cells.tcl flow/scripts/via_resistance.tcl
+ROUTE_SCRIPTS     = flow/scripts/groute_prepare.tcl flow/scripts/report_stage.tcl flow/scripts/via_resistance.tcl
+# Final extraction of either level
+FINAL_SCRIPTS     = flow/scripts/via_resistance.tcl flow/scripts/top_mesh_rc.tcl
 VIEW_SCRIPTS_PARTITION = flow/scripts/block_lef.tcl flow/scripts/block_timing.tcl
 
 define layout_rules
@@ -130,7 +133,7 @@ $(BUILD_DIR)/$(1)/routed.odb: $(BUILD_DIR)/$(1)/routed.stamp
 
 # Extraction, final database and GDS
 $(BUILD_DIR)/$(1)/final.stamp: $(BUILD_DIR)/$(1)/$(FINAL_SOURCE).odb FORCE
-	$$(call stamp,$$< $(ROUTE_SCRIPTS) tools/flow.mk,$(TOOL_VERSIONS))
+	$$(call stamp,$$< $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) flow/$(1)/final.mk tools/flow.mk,$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.stamp
 	$$(call finish_layout,$(1))

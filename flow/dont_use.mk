@@ -6,8 +6,6 @@
 # The platform bars every xp cell. This list bars the same small cells
 # but for XOR2xp5, XNOR2xp5 and MAJIxp5, the densest XOR, XNOR and
 # majority cells, which the frozen netlist keeps for the kit update.
-# The HB delay cells stay free for hold repair at the SRAM inputs, which
-# would otherwise take about five buffers an input.
 DONT_USE_SMALL = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp75_ASAP7* \
                  *xp2_ASAP7* AOI*xp5_ASAP7* OAI*xp5_ASAP7* \
                  O2A1O1Ixp5_ASAP7* NAND2xp5_ASAP7* HAxp5_ASAP7* \
@@ -19,4 +17,13 @@ DONT_USE_SMALL = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp75_ASAP7* \
 DONT_USE_SEQUENTIAL = SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* \
                       DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
-PROJECT_DONT_USE = $(DONT_USE_SMALL) $(DONT_USE_SEQUENTIAL)
+# The HB delay cells serve hold repair only: the hold repairs free them
+# for their own step (flow/scripts/delay_cells.tcl), where an SRAM input
+# would otherwise take about five buffers. Free everywhere, the port
+# buffers, the design repair and the setup repair took them too: in run
+# R15, 370 of a partition's 787 delay cells and 1,039 of the top's
+# 5,071 were buffers of those steps (runs/r15_hold_cells.rst).
+HOLD_DELAY_CELLS = HB*xp67_ASAP7*
+export HOLD_DELAY_CELLS
+
+PROJECT_DONT_USE = $(DONT_USE_SMALL) $(DONT_USE_SEQUENTIAL) $(HOLD_DELAY_CELLS)

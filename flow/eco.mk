@@ -30,7 +30,7 @@ ECO_HOLD_MARGIN_sdfec      = 6
 ECO_ROUNDS                 = 3
 
 ECO_SETTINGS = $(ECO_BARRED) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS)
-ECO_SCRIPTS  = flow/eco/eco.tcl flow/scripts/save_views.tcl
+ECO_SCRIPTS  = flow/eco/eco.tcl flow/scripts/save_views.tcl flow/scripts/via_resistance.tcl flow/scripts/delay_cells.tcl
 
 # The ECO partition's views, which the top's ECO is timed and merged with
 ECO_PARTITION_VIEWS = $(BUILD_DIR)/chase_dec_eco/views
@@ -87,7 +87,7 @@ $(BUILD_DIR)/$(1)_eco/eco.odb: $(BUILD_DIR)/$(1)_eco/eco.stamp
 # Extraction with the updated rules, final database, netlist, and GDS
 # merged with the SRAMs or the partition
 $(BUILD_DIR)/$(1)_eco/final.stamp: $(BUILD_DIR)/$(1)_eco/eco.odb FORCE
-	$$(call stamp,$$< $(BUILD_DIR)/$(1)/final.sdc $(KIT_RCX_RULES) $(3) $(2) flow/eco.mk,$(TOOL_VERSIONS))
+	$$(call stamp,$$< $(BUILD_DIR)/$(1)/final.sdc $(KIT_RCX_RULES) $(3) $(2) flow/eco.mk $(FINAL_SCRIPTS) flow/$(1)/final.mk,$(TOOL_VERSIONS))
 
 $(BUILD_DIR)/$(1)_eco/final.odb: $(BUILD_DIR)/$(1)_eco/final.stamp
 	rm -f $(call eco_results,$(1))/6_*

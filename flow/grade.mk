@@ -125,7 +125,7 @@ CLOSURE_KIT_FILES  = $(if $(GRADE),$(KIT_FILES),$(CLOSURE_RCX_RULES) $(CLOSURE_L
 
 define closure_rules
 $(BUILD_DIR)/$(1)/closed.stamp: $(BUILD_DIR)/$(1)/routed.odb FORCE
-	$$(call stamp,$$< $(BUILD_DIR)/$(1)/routed.sdc flow/eco/eco.tcl $(CLOSURE_KIT_FILES) flow/grade.mk,$(TOOL_VERSIONS) \
+	$$(call stamp,$$< $(BUILD_DIR)/$(1)/routed.sdc flow/eco/eco.tcl flow/scripts/via_resistance.tcl flow/scripts/delay_cells.tcl $(CLOSURE_KIT_FILES) flow/grade.mk,$(TOOL_VERSIONS) \
 	  $(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN_$(1)) $(CLOSURE_ROUNDS) $(CLOSURE_REPAIR_ARGS) $(CLOSURE_BARRED))
 
 $(BUILD_DIR)/$(1)/closed.odb: $(BUILD_DIR)/$(1)/closed.stamp

@@ -73,6 +73,7 @@ export PDN_TCL     = $(PROJECT_FLOW_DIR)/scripts/pdn.tcl
 include $(PROJECT_FLOW_DIR)/chase_dec/place.mk
 include $(PROJECT_FLOW_DIR)/chase_dec/cts.mk
 include $(PROJECT_FLOW_DIR)/chase_dec/route.mk
+include $(PROJECT_FLOW_DIR)/chase_dec/final.mk
 
 # Settings of a speed grade
 ifneq ($(GRADE),)

@@ -5,6 +5,9 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Extraction counts the vias, as sign-off does
+source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]
+source [file join $::env(DESIGN_DIR) .. scripts delay_cells.tcl]
 read_db $::env(ECO_FROZEN_DATABASE)
 read_sdc $::env(ECO_FROZEN_SDC)
 set_propagated_clock [all_clocks]
@@ -304,8 +307,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
   set before_insts [snapshot]
   set before_nets  [signal_nets]
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -skip_cell_moves -skip_placing_again -skip_pin_swap {*}$repair_args
+  # Setup with buffers, then hold with the delay cells freed
+  repair_timing -setup -setup_margin $setup_margin \
+    -skip_cell_moves -skip_placing_again -skip_pin_swap
+  with_delay_cells {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+      -skip_cell_moves -skip_placing_again -skip_pin_swap {*}$repair_args
+  }
   set repairs [count_changes $before_insts $repairs]
   legalize $before_insts
   route_changes $before_insts $before_nets

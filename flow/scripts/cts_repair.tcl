@@ -144,7 +144,10 @@ if {![llength $scan_muxes]} {
 set_dont_touch $scan_muxes
 puts "Repair: [llength $scan_muxes] scan multiplexers kept"
 
-repair_timing_helper
+# Setup first with buffers, then hold with the delay cells freed
+source [file join $::env(DESIGN_DIR) .. scripts delay_cells.tcl]
+repair_timing_helper -setup
+with_delay_cells { repair_timing_helper -hold }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

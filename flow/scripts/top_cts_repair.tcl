@@ -61,7 +61,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join $::env(DESIGN_DIR) .. scripts top_input_hold.tcl]
-repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(TOP_HOLD_REPAIR_ARGS)
+# Setup first with buffers, then hold with the delay cells freed
+source [file join $::env(DESIGN_DIR) .. scripts delay_cells.tcl]
+repair_timing_helper -setup
+with_delay_cells {
+  repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$::env(TOP_HOLD_REPAIR_ARGS)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

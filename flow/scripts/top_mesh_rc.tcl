@@ -5,3 +5,6 @@
 
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The final extraction counts the vias, as sign-off does
+source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]

@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# Extraction counts the vias, as sign-off does
+source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 set_propagated_clock [all_clocks]
 
