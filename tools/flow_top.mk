@@ -25,7 +25,7 @@ export PARTITION_VIEW_DIR
 PARTITION_STAGE ?= placed
 EARLY_VIEW_DIR     = $(TOP_DIR)/views
 EARLY_VIEW_SOURCE  = $(BUILD_DIR)/chase_dec/$(PARTITION_STAGE).odb
-EARLY_VIEW_SCRIPTS = flow/sdfec/partition_lef.tcl flow/sdfec/partition_timing.tcl
+EARLY_VIEW_SCRIPTS = flow/sdfec/partition_lef.tcl flow/sdfec/partition_timing.tcl flow/scripts/via_resistance.tcl
 EARLY_VIEW_CORNERS = slow fast
 EARLY_VIEW_FILES   = $(EARLY_VIEW_DIR)/chase_dec.lef $(foreach corner,$(EARLY_VIEW_CORNERS),$(EARLY_VIEW_DIR)/chase_dec_$(corner).lib)
 
@@ -139,14 +139,14 @@ define top_report
 	@cat $(TOP_DIR)/reports/$(3)_summary.txt
 endef
 
-TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl
+TOP_REPORT_SCRIPTS = flow/scripts/top_report_stage.tcl flow/scripts/via_resistance.tcl
 
 # ======================================================================
 # Clock tree
 # ======================================================================
 
 TOP_CTS_SCRIPTS = flow/sdfec/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_clock_trunk.tcl flow/scripts/top_input_hold.tcl \
-                  flow/scripts/top_cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/early_clock.tcl \
+                  flow/scripts/top_cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/early_clock.tcl flow/scripts/delay_cells.tcl \
                   flow/sdfec/flow.sdc constraints/sdfec_func.sdc $(TOP_REPORT_SCRIPTS) $(GRADE_SDC) $(GRADE_FLOW_FILES)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/placed.odb FORCE
@@ -206,7 +206,7 @@ route-sdfec: $(TOP_DIR)/routed.odb
 # Extraction, final database, netlist, and the GDS merged with the
 # partition's
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(FINAL_SOURCE).odb FORCE
-	$(call stamp,$< $(PARTITION_GDS) $(TOP_ROUTE_SCRIPTS) flow/sdfec/final.mk tools/flow_top.mk,$(TOOL_VERSIONS))
+	$(call stamp,$< $(PARTITION_GDS) $(TOP_ROUTE_SCRIPTS) $(FINAL_SCRIPTS) flow/sdfec/final.mk tools/flow_top.mk,$(TOOL_VERSIONS))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
 	$(call flow_make,sdfec) clean_finish > /dev/null
