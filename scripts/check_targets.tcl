@@ -347,7 +347,7 @@ foreach item $items {
         read_spef $::env(TARGETS_SPEF)
         set wires "parasitics from [file tail $::env(TARGETS_SPEF)]"
       } elseif {[built routed]} {
-        # Extraction counts the vias, as sign-off does
+        # Extraction with the cut layers' resistance (via_resistance.tcl)
         source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -5,7 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# Extraction counts the vias, as sign-off does
+# Extraction with the cut layers' resistance (via_resistance.tcl)
 source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]
 source [file join $::env(DESIGN_DIR) .. scripts delay_cells.tcl]
 read_db $::env(ECO_FROZEN_DATABASE)

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# Extraction counts the vias, as sign-off does
+# Extraction with the cut layers' resistance (via_resistance.tcl)
 source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 set_propagated_clock [all_clocks]

@@ -3,13 +3,20 @@
 # Extraction with the cut layers' resistance
 # ----------------------------------------------------------------------
 
-# The technology LEF gives the cut layers V1 to V9 no resistance, so an
-# extraction of the database alone counts every via as a short. The
-# layer RC file gives them (set_layer_rc -via, in kOhm) for the
-# placement and routing estimates, and sign-off's extraction sets the
-# same values on the cut layers. Without them the top's register tree
-# read 13 ps early at FF on one in_ register, and hold there 2.4 ps
-# higher than sign-off's (runs/r16_delay_cells_vias.rst, run V0).
+# The technology LEF gives the cut layers V1 to V9 no resistance, and
+# OpenROAD's extraction takes a via's resistance from the database's cut
+# layer, so it counts every via as a short. The layer RC file gives the
+# cut layers' values (set_layer_rc -via, in kOhm) for the placement and
+# routing estimates, and sign-off's extraction sets the same values on
+# the cut layers. On the release 1.3 candidate's top (run R15), OpenROAD's
+# extraction without them read the clock at one in_ register 13 ps early
+# at FF and its hold 2.4 ps above sign-off's; with them, its worst hold
+# equals sign-off's (4.46 ps; runs/r16_release_1_3.rst, run V0). The
+# own checks that extract in OpenROAD need this. The router in use
+# (tools/README.rst) extracts with via values of its own and is not
+# changed by it: on the development top of this change its extraction
+# reads the worst hold 2.5 ps above sign-off's with or without this
+# script (run V0).
 #
 # extract_with_vias sets the cut layers' resistance from the layer RC
 # file for one extraction and puts the database's own values back after

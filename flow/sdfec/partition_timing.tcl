@@ -12,7 +12,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 
 read_db $::env(VIEW_DATABASE)
-# Extraction counts the vias, as sign-off does
+# Extraction with the cut layers' resistance (via_resistance.tcl)
 source [file join $::env(DESIGN_DIR) .. scripts via_resistance.tcl]
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
