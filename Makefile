@@ -398,6 +398,8 @@ handoff:
 # the tree step's clock wires (scripts/hold_cells.tcl). NAME is a level,
 # or a level with _eco; the grade's are made with GRADE=1100.
 HOLD_CELLS_NAMES = chase_dec sdfec chase_dec_eco sdfec_eco
+# At SS the count lists the ends with a hold cell and less setup than this
+HOLD_SETUP_LIMIT_PS = 30
 hold_view_chase_dec =
 hold_view_sdfec     = $(BUILD_DIR)/chase_dec$(2)/views/chase_dec_$(if $(filter SS,$(1)),slow,fast).lib
 
@@ -405,7 +407,7 @@ hold_view_sdfec     = $(BUILD_DIR)/chase_dec$(2)/views/chase_dec_$(if $(filter S
 define hold_cells
 	HOLD_LEVEL=$(2) HOLD_CORNER=$(3) HOLD_DATABASE=$(BUILD_DIR)/$(1)/signoff/layout/final.odb \
 	  HOLD_SPEF=$(if $(filter placement,$(4)),placement,$(BUILD_DIR)/$(1)/signoff/parasitics/$(3).spef) \
-	  HOLD_RC_FILE=$(PLATFORM_DIR)/setRC.tcl HOLD_CLOCK_LAYER=M5 \
+	  HOLD_RC_FILE=$(PLATFORM_DIR)/setRC.tcl HOLD_CLOCK_LAYER=M5 $(if $(filter SS,$(3)),HOLD_SETUP_LIMIT_PS=$(HOLD_SETUP_LIMIT_PS)) \
 	  HOLD_LIB_FILES="$$(strip $$(call class_libs,$(3)) $$(call hold_view_$(2),$(3),$$(if $$(findstring _eco,$(1)),_eco)))" \
 	  HOLD_SDC_FILES="$$(strip $$(GRADE_SDC) constraints/$(2)_func.sdc)" \
 	  HOLD_REPORT=$(BUILD_DIR)/$(1)/reports/hold_cells_$(3)$(5).txt HOLD_ENDS=$(BUILD_DIR)/$(1)/reports/hold_cells_$(3)$(5).csv \
@@ -421,6 +423,7 @@ hold-cells-$(1):
 	$(call hold_cells,$(1),$(firstword $(subst _eco, ,$(1))),SS,signoff,)
 	$(call hold_cells,$(1),$(firstword $(subst _eco, ,$(1))),FF,placement,_flow)
 	@sed -n '/^class/,$$$$p' $(BUILD_DIR)/$(1)/reports/hold_cells_FF.txt
+	@grep -E '^Ends with' $(BUILD_DIR)/$(1)/reports/hold_cells_SS.txt
 endef
 $(foreach name,$(HOLD_CELLS_NAMES),$(eval $(call hold_cells_rules,$(name))))
 
