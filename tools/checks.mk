@@ -253,8 +253,10 @@ checks-fail:
 	@grep -E '^(PASS|FAIL|Flat timing: flat_)' $(CASE_DIR)/flat.log
 	$(call expect_fail,Flat timing,$(CASE_DIR)/flat.log,^FAIL\s+flat_func_slow_setup ^Flat\stiming:\sflat_func_slow_setup\sworst.*u_dec3/)
 
-	@echo "Hold cells: the partition's layout read as the top, then without its parasitics"
+	@echo "Hold cells: the partition's layout read as the top, then without its parasitics, then with a setup limit that is no number"
 	@$(call hold_cells_case,sdfec,$(BUILD_DIR)/chase_dec/final.spef,level)
 	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_level.log,^FAIL\shold_cells:\sthe\sdatabase\sholds\schase_dec,\snot\ssdfec)
 	@$(call hold_cells_case,chase_dec,$(CASE_DIR)/no_such.spef,spef)
 	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_spef.log,^FAIL\shold_cells:\scannot\sread.*no_such.spef)
+	@HOLD_SETUP_LIMIT_PS=thirty $(call hold_cells_case,chase_dec,$(BUILD_DIR)/chase_dec/final.spef,limit)
+	$(call expect_fail,Hold cells,$(CASE_DIR)/hold_cells_limit.log,^FAIL\shold_cells:\sHOLD_SETUP_LIMIT_PS\sis\snot\sa\snumber)
