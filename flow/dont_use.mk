@@ -17,13 +17,15 @@ DONT_USE_SMALL = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp75_ASAP7* \
 DONT_USE_SEQUENTIAL = SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* \
                       DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
-# The HB delay cells serve hold repair only: the hold repairs free them
-# for their own step (flow/scripts/delay_cells.tcl), where an SRAM input
-# would otherwise take about five buffers. Free everywhere, the port
-# buffers, the design repair and the setup repair took them too: in run
-# R15, 370 of a partition's 787 delay cells and 1,039 of the top's
-# 5,071 were buffers of those steps (runs/r15_hold_cells.rst).
+PROJECT_DONT_USE = $(DONT_USE_SMALL) $(DONT_USE_SEQUENTIAL)
+
+# In the layout the HB delay cells serve hold repair only: the hold
+# repairs free them for their own step (flow/scripts/delay_cells.tcl),
+# where an SRAM input would otherwise take about five buffers. Free
+# everywhere, the port buffers, the design repair and the setup repair
+# took them too: in run R15, 370 of a partition's 787 delay cells and
+# 1,039 of the top's 5,071 were buffers of those steps
+# (runs/r15_hold_cells.rst). Synthesis keeps its own list, since the
+# partition's outline follows its cell area.
 HOLD_DELAY_CELLS = HB*xp67_ASAP7*
 export HOLD_DELAY_CELLS
-
-PROJECT_DONT_USE = $(DONT_USE_SMALL) $(DONT_USE_SEQUENTIAL) $(HOLD_DELAY_CELLS)

@@ -45,7 +45,7 @@ ECO_PARTITION_FILES = $(ECO_PARTITION_VIEWS)/chase_dec.lef $(ECO_PARTITION_VIEWS
 # its own, with the updated kit and the ECO partition's views
 eco_make = $(call flow_make,$(1)) WORK_HOME=$(BUILD_DIR)/$(1)_eco/flow FLOW_VARIANT=eco \
   RCX_RULES=$(KIT_RCX_RULES) LAYER_PARASITICS_FILE=$(KIT_LAYER_RC) \
-  DONT_USE_CELLS='$(strip $(ECO_DONT_USE))' PARTITION_VIEW_DIR=$(ECO_PARTITION_VIEWS)
+  DONT_USE_CELLS='$(strip $(ECO_DONT_USE) $(HOLD_DELAY_CELLS))' PARTITION_VIEW_DIR=$(ECO_PARTITION_VIEWS)
 
 eco_run = $(call eco_make,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
@@ -76,7 +76,7 @@ $(BUILD_DIR)/$(1)_eco/eco.odb: $(BUILD_DIR)/$(1)_eco/eco.stamp
 	mkdir -p $(call eco_results,$(1)) $(BUILD_DIR)/$(1)_eco/reports
 	@echo "ECO of $(1), log in $(BUILD_DIR)/$(1)_eco/flow/logs/asap7/$(1)/eco/eco.log"
 	ECO_FROZEN_DATABASE=$(BUILD_DIR)/$(1)/final.odb ECO_FROZEN_SDC=$(BUILD_DIR)/$(1)/final.sdc \
-	  ECO_DONT_USE='$$(strip $$(ECO_DONT_USE))' ECO_BARRED='$(ECO_BARRED)' ECO_REPORT_DIR=$(BUILD_DIR)/$(1)_eco/reports \
+	  ECO_DONT_USE='$$(strip $$(ECO_DONT_USE) $$(HOLD_DELAY_CELLS))' ECO_BARRED='$(ECO_BARRED)' ECO_REPORT_DIR=$(BUILD_DIR)/$(1)_eco/reports \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  $$(call eco_run,$(1),flow/eco/eco.tcl,eco) > /dev/null 2>&1 \
 	  || { grep -E '^(ECO|Error|\[ERROR)' $(BUILD_DIR)/$(1)_eco/flow/logs/asap7/$(1)/eco/eco.log | tail -30; exit 1; }
