@@ -63,7 +63,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   BUILD_DIR=$(BUILD_DIR) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
   NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(GRADE_DONT_USE)' $(GRADE_FLOW_ARGS)
+  DONT_USE_CELLS='$(GRADE_LAYOUT_DONT_USE)' $(GRADE_FLOW_ARGS)
 
 flow_results = $(BUILD_DIR)/$(1)/flow/results/asap7/$(1)/base
 

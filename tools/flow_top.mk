@@ -70,7 +70,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth/sdfec.v $(PARTITION_VIEW_FILES) \
   flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/save_views.tcl tools/flow.mk
 
 $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth/sdfec.v FORCE
-	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES) $(PROJECT_DONT_USE))
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES) $(GRADE_LAYOUT_DONT_USE))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call floorplan,sdfec)
