@@ -854,8 +854,15 @@ latency                                     20 of 24        four cycles held bac
 
 Hold is repaired in three places, each with a margin taken from what was
 measured between the timer that repairs and sign-off's (release 1.3, runs
-H1 to H8 and R15a of runs/r15_hold_cells.rst, counted by
-scripts/hold_cells.tcl for each end that a hold cell serves).
+H1 to H8 and R15a of runs/r15_hold_cells.rst and V0 of
+runs/r16_release_1_3.rst, counted by scripts/hold_cells.tcl for each end
+that a hold cell serves). The delay cells (HB1xp67 to HB4xp67) serve these
+hold repairs only: they are on the don't-use list of the layout, and each
+hold repair frees them for its own step, after a setup repair with
+buffers (flow/dont_use.mk, flow/scripts/delay_cells.tcl). The port
+buffers, the design repair and the setup repair therefore take buffers; in
+run R15, where the delay cells were free everywhere, 370 of a partition's
+787 delay cells and 1,039 of the top's 5,071 were buffers of those steps.
 
 ==========================================  ==========================  =====================================================
 Repair                                      Margin                      Reason
@@ -874,18 +881,29 @@ after global route                          none: setup only            on the g
                                                                         cells, the partition 13 and 320, most of which
                                                                         sign-off did not need
 closure ECO of the routed level, on its     9 ps in the partition,      sign-off reads hold up to 2.8 ps below the ECO's
-extracted wires, missed ends only           10 ps at the top            extraction in the partition and up to 2.4 ps on most
-                                                                        ``in_`` registers, and the route of the repaired nets
-                                                                        moves hold by about 1 ps
+extracted wires, missed ends only           10 ps at the top            extraction in the partition; at the top by 2.5 ps
+                                                                        at the median and 3.5 ps at the ninetieth
+                                                                        percentile on the ``in_`` registers, and the route
+                                                                        of the repaired nets moves hold by about 1 ps
 ==========================================  ==========================  =====================================================
 
-The closure margins do not cover every measured distance. On 29 ``in_``
-registers of one branch of the register tree, with 11 clock stages not
-shared with the reference, sign-off read hold 5.0 to 6.7 ps below the
-flow's extraction (run H8), so such an end left at 10 ps by the ECO would
-sign off near 2.3 ps. Sign-off's own figure at FF is therefore what holds
-the 6 ps, and it is read for every release (section 12). Selecting the
-ECO's ends from sign-off's timing is open (design review, finding V1).
+The closure margins do not cover every measured distance. The router's
+own extraction reads the top's register tree earlier at FF than sign-off's
+(at ``u_input.llr_q[1376]`` 229.5 ps against 243.1 ps at the capturing
+clock pin, run V0), so on the same timer it reads hold above sign-off's
+parasitics on 2,054 ``in_`` data ends by 0.6 to 7.6 ps, 2.5 ps at the
+median, and by up to 4.5 ps on the 411 ends of the top that sign-off reads
+under 12 ps. An end left at 10 ps by the ECO can therefore sign off near
+5.5 ps. In release 1.3 (run R16) the top signs off at +6.6 ps (frozen) and
++7.1 ps (ECO), so sign-off's own figure at FF, read for every release (section
+12), is what holds the 6 ps. On release 1.3's candidate layout (run R15)
+the same distance reached 5.0 to 6.7 ps on 29 ``in_`` registers of one
+branch, where that top signed off at +4.5 ps (design review, finding V1).
+Selecting the ECO's ends from sign-off's parasitics is open. OpenROAD's
+extraction takes a via's resistance from the database, where the
+technology LEF gives none, and the own checks that extract in OpenROAD set
+the layer RC file's values first (flow/scripts/via_resistance.tcl), with
+which OpenROAD's worst hold on R15's top equals sign-off's.
 
 The codeword and scan inputs of the partition take 4 ps more hold in the
 flow than their budget (-4 ps of minimum delay outside), since their budget
