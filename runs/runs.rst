@@ -619,7 +619,7 @@ stage.
    * - H3
      - sdfec
      - dev, before 0ee44d3
-     - earlier in_ register clock, not kept, port skew failed
+     - earlier ``in_`` register clock, not kept, port skew failed
      - --
      - --
      - --
@@ -641,7 +641,7 @@ stage.
    * - H6
      - chase_dec
      - dev, before 0ee44d3
-     - 15 ps at the cw_ pins, not kept
+     - 15 ps at the ``cw_`` pins, not kept
      - --
      - --
      - --
@@ -737,3 +737,157 @@ stage.
      - 0
      - 4,656
      - r15_hold_cells.rst
+   * - R16a
+     - chase_dec
+     - a079255
+     - release attempt stopped: outline 170.640 um, goals fail (die area 9,030.3 um2)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3,371
+     - r17_release_1_3_rebuild.rst
+   * - R16
+     - chase_dec
+     - 0d71d6b
+     - release run, SIGNOFF PASS
+     - 0 (+32.0)
+     - 0
+     - +8.5
+     - 25 edges
+     - 0
+     - --
+     - r16_release_1_3.rst
+   * - R16
+     - sdfec
+     - 0d71d6b
+     - release run, SIGNOFF PASS
+     - 0 (+129.9)
+     - 0
+     - +6.6
+     - 1 edge
+     - 0
+     - --
+     - r16_release_1_3.rst
+   * - R16
+     - chase_dec_eco
+     - 0d71d6b
+     - release run, SIGNOFF PASS
+     - 0 (+20.6)
+     - 0
+     - +7.9
+     - --
+     - 0
+     - --
+     - r16_release_1_3.rst
+   * - R16
+     - sdfec_eco
+     - 0d71d6b
+     - release run, SIGNOFF PASS
+     - 0 (+108.6)
+     - 0
+     - +7.1
+     - --
+     - 0
+     - --
+     - r16_release_1_3.rst
+   * - R16
+     - chase_dec_1100
+     - 0d71d6b
+     - release run, SIGNOFF PASS
+     - 0 (+51.6)
+     - 0
+     - +8.4
+     - 61 edges
+     - 0
+     - --
+     - r16_release_1_3.rst
+   * - R16
+     - sdfec_1100
+     - 0d71d6b
+     - release run, SIGNOFF PASS
+     - 0 (+96.3)
+     - 0
+     - +7.5
+     - 1 edge
+     - 0
+     - --
+     - r16_release_1_3.rst
+   * - R17
+     - chase_dec
+     - 0d71d6b
+     - release 1.3 built again, SIGNOFF PASS, R16 figures
+     - 0 (+32.0)
+     - 0
+     - +8.5
+     - 25 edges
+     - 0
+     - 3,368
+     - r17_release_1_3_rebuild.rst
+   * - R17
+     - sdfec
+     - 0d71d6b
+     - release 1.3 built again, SIGNOFF PASS, R16 figures
+     - 0 (+129.9)
+     - 0
+     - +6.6
+     - 1 edge
+     - 0
+     - 4,567
+     - r17_release_1_3_rebuild.rst
+   * - R17
+     - chase_dec_eco
+     - 0d71d6b
+     - release 1.3 built again, SIGNOFF PASS, R16 figures
+     - 0 (+20.6)
+     - 0
+     - +7.9
+     - --
+     - 0
+     - 3,425
+     - r17_release_1_3_rebuild.rst
+   * - R17
+     - sdfec_eco
+     - 0d71d6b
+     - release 1.3 built again, SIGNOFF PASS, R16 figures
+     - 0 (+108.6)
+     - 0
+     - +7.1
+     - --
+     - 0
+     - 4,567
+     - r17_release_1_3_rebuild.rst
+   * - R17
+     - chase_dec_1100
+     - 0d71d6b
+     - release 1.3 built again, SIGNOFF PASS, R16 figures
+     - 0 (+51.6)
+     - 0
+     - +8.4
+     - 61 edges
+     - 0
+     - 3,426
+     - r17_release_1_3_rebuild.rst
+   * - R17
+     - sdfec_1100
+     - 0d71d6b
+     - release 1.3 built again, SIGNOFF PASS, R16 figures
+     - 0 (+96.3)
+     - 0
+     - +7.5
+     - 1 edge
+     - 0
+     - 4,577
+     - r17_release_1_3_rebuild.rst
+   * - R17a
+     - chase_dec, sdfec
+     - b6bd873
+     - release 1.2 frozen product built again, power check only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - r17_release_1_3_rebuild.rst
