@@ -509,3 +509,122 @@ of raw slack, so their cells come from the repair after the tree and are
 not needed. Flat hold keeps 28.4 ps on the paths into the partitions in run
 H5, about 22 ps above its target, so section 9.2's statement that these
 paths need about the delay that they have is too strong.
+
+8. Review of the change after the first build of release 1.3
+============================================================
+
+The change from run R15 (commit 0ee44d3) to run R16 (commit 0d71d6b) bars
+the delay cells from the layout outside the hold repairs, keeps synthesis
+on its list of R15, and gives the cut layers their resistance in
+OpenROAD's extraction for the own checks (commits 2812d7c to 0d71d6b). It
+was reviewed after the release run by working concrete cases through the
+requirements and sections 7.5, 9.2, 9.3, 10.1, 13.3 and 13.4 of the
+specification: deal and merge registers of the top that took a delay cell,
+the partition's scan input ``scan_in[0]`` whose port buffer became
+HB1xp67, the paths into and out of a partition in flat timing at FF and
+SS, and the timers on which the margins of section 9.3 were measured. The
+figures came from run R17, the rebuild of commit 0d71d6b whose sign-off
+figures equal R16's (runs/r17_release_1_3_rebuild.rst), timed in OpenSTA on
+sign-off's own database, parasitics, libraries and constraints. "Raw"
+slack is the slack less the delay of the delay cells and hold buffers on
+the worst path, which estimates a removal and was not timed as one. The
+following table lists the faults that a case showed. The job that recorded
+release 1.3 changed no design, constraint or flow, so each fix is open for
+the next release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - The frozen partition signs off at +32.0 ps of setup at SS against
+       the 40 ps that section 9.3 keeps, on ``scan_in[0]`` to
+       ``u_front.u_rx.rx_llr[0]/SI`` in the functional mode (+20.6 ps
+       after the kit update's ECO). The closure ECO, which keeps 10 ps of
+       setup, resized the port buffer ``scan_in_0_buffer`` from BUFx2 to
+       HB1xp67 (114.4 ps at SS into 9.2 fF) ahead of ``hold1804``. With
+       BUFx2 put back, sign-off's timer reads +7.2 ps of hold at FF and
+       +127.7 ps of setup at SS on that end, so the resize bought hold
+       that the 6 ps did not need. Section 9.2 gives the scan ports the
+       data ports' budgets in the functional mode and no exception removes
+       the path, so "carries data only in shift mode" does not excuse it.
+       Through the partition's timing view three of the top's four worst
+       setup ends are ``u_decN/scan_in[0]`` (+129.9 ps at ``u_dec7``,
+       against +163.6 ps in R15).
+     - high
+     - Open: the closure ECO of the product's levels keeps the 40 ps of
+       section 9.3. The miss stands in signoff/pending
+       (``partition_setup_margin``) with its figure.
+     - Sign-off's setup at SS of the frozen partition, 40 ps or more, in
+       the next release run; the top's ``u_decN/scan_in[0]`` ends.
+   * - W2
+     - Section 9.3 gives the repair after global route as "setup only",
+       but that step, a setup repair, also inserted hold buffers: 686 at
+       the top and 11 in the partition (127 and 7 in the grade), as BUFx2
+       and BUFx4 since the delay cells are barred there. The tree step's
+       setup repair added 5 and 5. Of the top's 686, 656 stand on the
+       worst hold paths of merge, ``in_`` and deal ends that keep 6 ps or
+       more without them: the 295 merge ends that carry 560 of them keep
+       at least +23.3 ps. All 415 merge ends keep +15.2 ps of raw hold at
+       FF or more without any of their 796 cells (for example
+       ``u_merge3.out_data[92]``, +58.9 ps with three cells, +22.1 ps
+       raw), and these cells put up to 116 ps on the merge ends' setup
+       paths at SS. Most of the merge registers' share of the rise from
+       93 to 1,200 register data cells comes from this repair, not from
+       the design repair's buffers as the R16 record says.
+     - medium
+     - Open: the setup-only steps are run so that they insert no hold
+       buffer, or section 9.3 states the repair with its cells and a
+       margin from a measured distance.
+     - The next release run's logs show no hold buffers from a setup
+       repair, and the hold cell count lists none on the merge ends, with
+       sign-off's hold at FF at 6 ps or more at both levels.
+   * - W3
+     - Section 9.2 places the partition's scan chain ends by the pins, but
+       the first flip-flops of chains 0 to 3 stand 85, 41, 24 and 60 um
+       from their ``scan_in`` pins (chain 0 starts at ``rx_llr[0]``). The
+       85 um wire is the load of ``scan_in_0_buffer`` in W1.
+     - low
+     - Open: the stitch takes the flip-flop nearest each pin as the
+       chain's head and tail, or section 9.2 states the placement as
+       built.
+     - The floorplan and scan check, with a limit on the distance from
+       each scan pin to its chain's end.
+   * - W4
+     - Section 9.3 and the comments of the via script cite a run V0 that
+       no record holds (the register tree read 229.5 ps against 243.1 ps
+       at ``u_input.llr_q[1376]``, 2,054 ends at 0.6 to 7.6 ps, 4.46 ps of
+       worst hold). The R16 record gave +48.6 ps to the functional path
+       ``cw_llr[27]`` to ``rx_llr[27]``, where sign-off reads +48.6 ps on
+       the recovery check ``rst_core_n`` to ``pipe_valid[5]`` and +49.6 ps
+       on ``cw_llr[27]``.
+     - low
+     - The R16 record names the recovery check. Section 9.3 marks the
+       figures of V0 as a measurement whose record was not kept. Taking
+       the measurement again, and the via script's comments, which still
+       cite V0, are open.
+     - Runs R16 and R17 sign-off reports (func mode, SS).
+
+The cases that showed no fault were: the deal registers (229 of the 418
+deal ends with delay cells need them, raw slack under 6 ps, for example
+``u_deal0.hold_q[184]`` at -2.4 ps raw; the rest lie within the tree
+step's 12 ps and the closure's 10 ps margins of section 9.3, and every
+deal end keeps 164.4 ps of setup at SS or more); the paths into the
+partitions (+36.9 ps of hold at FF and +94.8 ps at SS on sign-off's
+parasitics, +34.8 ps in the flat timing check) and out of them (+35.7 ps
+and +93.5 ps); the scan links between the top and the partitions in shift
+mode (+58.7 ps and +93.3 ps at FF); the worst flat hold at FF on sign-off's
+parasitics (+6.6 ps at ``in_llr[1221]``, equal to the top's sign-off, where
+the flat check reads +8.5 ps); the via resistance, which did not move the
+distances on which the margins were set (0.6 ps in the partition and
+3.5 ps at the top between the closure ECO's extraction and sign-off); and
+the line-up of section 7.5 (the partitions' registers 4.5 ps after the
+top's mean at FF). Not checked: the ECO top, the grade's layouts and the
+TT corner beyond the hold buffers in their logs, whether R15's repair after
+global route also inserted hold buffers, flat timing at SS in shift mode,
+and the top's chain ends.

@@ -652,8 +652,8 @@ to fill at each bit on the flow's timer. The largest delay cell gives about
 44 ps at FF, so most bits take two cells (2.10 a bit).
 
 Release 1.3 took the delay cells out at their cause (section 9.3, and
-runs/r15_hold_cells.rst), and both levels place 224,821 cells in its
-release run R15 (8 x 23,946 and 33,253), 1.3% above the 222,000 of the
+runs/r15_hold_cells.rst), and both levels place 225,207 cells in its
+release run R16 (8 x 23,955 and 33,567), 1.4% above the 222,000 of the
 first plan. U stays at 8, and no logic was added or removed to reach
 either figure.
 
@@ -825,7 +825,8 @@ ground, raised the partition's cells on its port inputs from 480 to 561
 (run H6 of runs/r15_hold_cells.rst): the need that was left still took the
 repair's smallest delay cell, HB1xp67, once or twice a bit. With the 0 ps
 budget flat timing reads at least 28.4 ps of hold slack at FF on the paths
-into the partitions (run H5) and 15.7 ps in the release run R15, so the
+into the partitions (run H5), 15.7 ps in run R15 and 34.8 ps in the
+release run R16, so the
 budget decides on which side the delay stands, and the repair's smallest
 cell sets how much of it there is.
 
@@ -854,9 +855,10 @@ latency                                     20 of 24        four cycles held bac
 
 Hold is repaired in three places, each with a margin taken from what was
 measured between the timer that repairs and sign-off's (release 1.3, runs
-H1 to H8 and R15a of runs/r15_hold_cells.rst and V0 of
-runs/r16_release_1_3.rst, counted by scripts/hold_cells.tcl for each end
-that a hold cell serves). The delay cells (HB1xp67 to HB4xp67) serve these
+H1 to H8 and R15a of runs/r15_hold_cells.rst, counted by
+scripts/hold_cells.tcl for each end that a hold cell serves, and a
+measurement V0 on the layouts of R15 and of the change after it, whose
+record was not kept, design review finding W4). The delay cells (HB1xp67 to HB4xp67) serve these
 hold repairs only: they are on the don't-use list of the layout, and each
 hold repair frees them for its own step, after a setup repair with
 buffers (flow/dont_use.mk, flow/scripts/delay_cells.tcl). The port
@@ -890,7 +892,7 @@ extracted wires, missed ends only           10 ps at the top            extracti
 The closure margins do not cover every measured distance. The router's
 own extraction reads the top's register tree earlier at FF than sign-off's
 (at ``u_input.llr_q[1376]`` 229.5 ps against 243.1 ps at the capturing
-clock pin, run V0), so on the same timer it reads hold above sign-off's
+clock pin, measurement V0), so on the same timer it reads hold above sign-off's
 parasitics on 2,054 ``in_`` data ends by 0.6 to 7.6 ps, 2.5 ps at the
 median, and by up to 4.5 ps on the 411 ends of the top that sign-off reads
 under 12 ps. An end left at 10 ps by the ECO can therefore sign off near
@@ -944,11 +946,12 @@ top's clk_core flip-flops are shared out by lane. Chains k and k+4 (k from
 0 to 3) take the strip registers of lane k, and chains 0 and 4 also take those
 of the south margin. The lengths in the table are the plan's estimates. The
 routed layouts have partition chains of 851, 851, 851 and 850 flip-flops, top
-chains 0 to 7 of 4,277, 4,115, 4,114, 4,112, 4,277, 4,114, 4,114 and
-4,111, and a clk_pm chain of 112, as traced by the
-scan shift simulation of run R15. The top's chains differ from release to
-release by one or two flip-flops (4,277, 4,116, 4,113, 4,112, 4,276, 4,116,
-4,112 and 4,112 in run R15a), since they are cut from the top's placement,
+chains 0 to 7 of 4,277, 4,114, 4,115, 4,112, 4,276, 4,114, 4,115 and
+4,111, and a clk_pm chain of 112, as traced by the scan shift simulation of
+run R17 (release 1.3). The top's chains differ from release to release by
+one or two flip-flops (4,277, 4,115, 4,114, 4,112, 4,277, 4,114, 4,114 and
+4,111 in run R15, and 4,277, 4,116, 4,113, 4,112, 4,276, 4,116, 4,112 and
+4,112 in run R15a), since they are cut from the top's placement,
 which follows the partition's timing views.
 
 The chains are stitched by location after the first global placement,

@@ -62,8 +62,13 @@ The worst setup of the product's partition, frozen (+32.0 ps) and ECO
 ``u_front.u_rx.rx_llr[0]/SI``. That path carries data only in shift mode,
 where it keeps +7,732 ps. The closure ECO's hold repair resized the port
 buffer ``scan_in_0_buffer`` from BUFx2 to HB1xp67 (114 ps at SS on its
-wire). The worst functional path keeps +48.6 ps frozen and +36.5 ps after
-the ECO (``cw_llr[27]`` to ``rx_llr[27]``).
+wire). The worst path that carries data in the functional mode keeps
++48.6 ps frozen, the recovery check of ``rst_core_n`` at ``pipe_valid[5]``
+(``cw_llr[27]`` to ``rx_llr[27]`` keeps +49.6 ps), and +36.5 ps after the
+ECO, on ``cw_llr[27]`` to ``rx_llr[27]``. Section 9.2 of the specification
+gives the scan ports the data ports' budgets in the functional mode and no
+exception removes the path, so the 40 ps of setup that section 9.3 keeps
+applies to it and is missed (design review, finding W1).
 
 2. Hold cells by cause
 ======================
@@ -72,22 +77,22 @@ the ECO (``cw_llr[27]`` to ``rx_llr[27]``).
 at FF on sign-off's database and parasitics. "hold" counts the cells that
 a hold repair inserted.
 
-=============  =========  ========  =========  ========  ==========  =========
-Class          R15 part.  R16 part. R15 top    R16 top   R16 grade   R16 grade
-               cells      cells     cells      cells     partition   top
-=============  =========  ========  =========  ========  ==========  =========
-port_input     448        291       3,828      3,192     285         3,693
-port_output    112        0         1          0         0           15
-scan_input     60         59        269        135       82          178
-partition_pin  --         --        431        0         --          0
-sram_pin       30         23        --         --        20          --
-register_data  62         23        93         1,200     67          443
-scan_enable    4          0         --         --        0           --
-logic          66         15        426        65        13          34
-mixed          5          2         23         2         3           1
-all            787        413       5,071      4,594     470         4,364
-hold repairs   417        390       4,032      4,594     444         4,364
-=============  =========  ========  =========  ========  ==========  =========
+=============  =========  =========  =========  ========  ==========  =========
+Class          R15 part.  R16 part.  R15 top    R16 top   R16 grade   R16 grade
+               cells      cells      cells      cells     partition   top
+=============  =========  =========  =========  ========  ==========  =========
+port_input     448        291        3,828      3,192     285         3,693
+port_output    112        0          1          0         0           15
+scan_input     60         59         269        135       82          178
+partition_pin  --         --         431        0         --          0
+sram_pin       30         23         --         --        20          --
+register_data  62         23         93         1,200     67          443
+scan_enable    4          0          --         --        0           --
+logic          66         15         426        65        13          34
+mixed          5          2          23         2         3           1
+all            787        413        5,071      4,594     470         4,364
+hold repairs   417        390        4,032      4,594     444         4,364
+=============  =========  =========  =========  ========  ==========  =========
 
 Over both levels the product's frozen layout holds 7,898 delay cells and
 hold buffers (8 x 413 and 4,594), 7,714 from hold repairs, against 11,367
@@ -101,7 +106,10 @@ in the frozen partition and top or the grade's (the SS counts).
 The top's register data class rose from 93 to 1,200 cells (``u_deal2``
 244, ``u_deal0`` 142, ``u_merge3`` 121, ``u_merge1`` 108): with the delay
 cells barred, the buffers of the design repair no longer give that hold
-for free, and the repairs put it on the deal and merge registers. Its raw
+for free, and the repairs put it on the deal and merge registers. On the
+merge registers most of these cells were found later to be hold buffers
+that the setup repair after global route inserts (560 of 796), which
+sign-off's 6 ps does not need (design review, finding W2). Its raw
 slack is -2.3 ps at worst and +14.1 ps at the median, so most of these
 cells sit on ends that the repair's margin, not sign-off's 6 ps, asked
 for.
@@ -109,15 +117,20 @@ for.
 3. Not checked, and open
 ========================
 
+R16's build folder was not kept. The items below that this run left out
+were taken from run R17, the same commit built again with the same
+figures (runs/r17_release_1_3_rebuild.rst).
+
 * The ECO layouts' hold cell counts and the ECO partition's SS list were
-  started after the run and are not in this record; the ECO partition's
-  +20.6 ps scan path above has a hold cell (``hold1804``) and is under
-  30 ps, with the reason given in section 1.
-* Power by part was not tabulated for R16; the level figures are
-  sign-off's.
-* The layout pictures and excerpts were not made again for R16; those
-  committed are R15's.
+  not made from this run (R17, section 3: the ECO partition lists
+  ``rx_llr[0]/SI`` at +20.6 ps, with ``hold1804`` and the resized port
+  buffer).
+* Power by part was not tabulated from this run (R17, section 4).
+* The layout pictures, congestion maps and excerpts were not made from
+  this run (R17, section 1).
 * The ``in_`` registers stay at 1.56 cells a bit (signoff/pending), and
   the partition's global route overflow rose to 25 and 61 edges.
-* The session 7 changes (delay cells for hold repair only, via resistance
-  in OpenROAD's extraction) were not given a design review of their own.
+* The change of commits 2812d7c to 0d71d6b (delay cells for the hold
+  repairs only, the cut layers' resistance in OpenROAD's extraction for
+  the own checks) had no design review of its own before this run. It
+  was reviewed afterwards (doc/design_review.rst, section 8).
