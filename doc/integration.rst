@@ -103,12 +103,12 @@ partition from its clock pin.
 =====================================  ==========  ==========  ==========
 Mean ``clk_core`` arrival              SS          TT          FF
 =====================================  ==========  ==========  ==========
-block registers, frozen                307.4 ps    240.8 ps    204.6 ps
-partition registers, from its pin      171.0 ps    130.1 ps    107.4 ps
+block registers, frozen                301.6 ps    234.3 ps    197.5 ps
+partition registers, from its pin      164.3 ps    124.0 ps    101.6 ps
 =====================================  ==========  ==========  ==========
 
-These are the figures of release 1.3 (run R15). Every register on a port
-path lies within 22.7 ps of that mean at every corner, against the 30 ps
+These are the figures of release 1.3 (runs R16 and R17). Every register on a port
+path lies within 21.2 ps of that mean at every corner, against the 30 ps
 that the block keeps. Release 1.1 gave 328.7, 255.6 and 216.0 ps at the
 block's registers, and 338.6, 263.3 and 222.4 ps after the ECO; release 1.0
 gave 431.1, 323.3 and 262.3 ps.
@@ -127,8 +127,8 @@ repaired inside it from the pin to the first register against a minimum
 delay of 0 after its mean clock arrival, and its ``dec_`` outputs pad
 nothing, so the block that drives or captures them repairs the rest
 against the partition's Liberty views. In the block the paths into the
-partitions keep at least 15.7 ps of hold at FF in flat timing and the paths
-out of them 41.3 ps (run R15).
+partitions keep at least 34.8 ps of hold at FF in flat timing and the paths
+out of them 38.6 ps (runs R16 and R17).
 
 4.2 Resets
 ----------
@@ -195,11 +195,11 @@ registers stand at the pins.
 
 The supplies are VDD and VSS at 0.70 V nominal, 0.63 V at the slow corner and
 0.77 V at the fast corner. On the testbench's sustained workload at TT one
-instance draws 377.8 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
-the release run of release 1.3 (R15): 43.3 mW in each of the eight
-partitions and 31.4 mW in the block's own cells. The SRAMs' share rests on
-their typical-only view and 2 mW a macro, and is an estimate. The ECO block
-draws 382.6 mW, about 1% more.
+instance draws 377.9 mW at 1.0 GHz, 3.5 W/mm2 and about 540 mA a rail, in
+the release runs of release 1.3 (R16 and R17): 43.4 mW in each of the
+eight partitions and 31.0 mW in the block's own cells. The SRAMs' share
+rests on their typical-only view and 2 mW a macro, and is an estimate. The
+ECO block draws 382.8 mW, about 1% more.
 
 The block's static IR drop limit is 3% per rail, from the bump sites to the
 cells, shared as 2.0% at the block's top level and 1.0% in a partition. It
@@ -319,7 +319,8 @@ ports, outline, pin order and sides, and partition and SRAM placement as
 release 1.1, so it drops into the same place in the chip floorplan and the
 same bump plan. It is built on the updated kit from synthesis on and takes
 no ECO, so the chip times it with the updated kit. The following table gives
-what differs for the chip.
+what differs for the chip, with the figures of release 1.3 (runs R16 and
+R17).
 
 =====================================  ======================  ======================
 Item                                   Product                 Grade
@@ -327,11 +328,11 @@ Item                                   Product                 Grade
 ``clk_core`` period                    1.000 ns                0.909 ns
 outside budget of ``in_``, ``out_``    350 ps, 400 ps          350 ps, 400 ps
 ``clk_pm`` and scan shift              250 MHz, 100 MHz        250 MHz, 100 MHz
-mean ``clk_core`` arrival, SS/TT/FF    307.4/240.8/204.6 ps    350.2/272.7/230.9 ps
-partition insertion delay, SS/TT/FF    171.0/130.1/107.4 ps    175.0/133.4/110.2 ps
-power at TT, workload                  377.8 mW, ECO 382.6     415.8 mW
+mean ``clk_core`` arrival, SS/TT/FF    301.6/234.3/197.5 ps    325.3/252.3/213.5 ps
+partition insertion delay, SS/TT/FF    164.3/124.0/101.6 ps    174.3/131.5/107.6 ps
+power at TT, workload                  377.9 mW, ECO 382.8     415.2 mW
 current a rail at 0.70 V               540 mA                  594 mA
-static IR drop, top                    0.77%, ECO 0.79%        0.98%
+static IR drop, top                    0.84%, ECO 0.85%        1.15%
 static IR drop, partition              0.83%                   0.91%
 hand-off folder                        build/handoff/frozen,   build/handoff/1100
                                        build/handoff/eco
