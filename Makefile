@@ -457,6 +457,33 @@ path-classes-chase_dec path-classes-sdfec: path-classes-%:
 	$(call path_classes,$*,FF,hold)
 	@head -20 $(BUILD_DIR)/$*/reports/classes_setup_SS.txt
 
+# Release window of the reset pins at each corner, in
+# build/sdfec/reports/reset_window_*.txt: the timer reads the top's
+# sign-off run's database and parasitics (scripts/reset_window.tcl).
+# WINDOW_SIGNOFF_DIR names another sign-off folder of the top, such as
+# one of 'signoff run --only timing'.
+WINDOW_SIGNOFF_DIR ?= $(BUILD_DIR)/sdfec/signoff
+window_view = $(BUILD_DIR)/chase_dec/views/chase_dec_$(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast)).lib
+
+# reset_window CORNER SESSION PAIRS: the pairs of reset pin and clock of
+# one session (a pin takes one reference edge in a session)
+define reset_window
+	WINDOW_CORNER=$(1) WINDOW_PAIRS="$(3)" WINDOW_DATABASE=$(WINDOW_SIGNOFF_DIR)/layout/final.odb \
+	  WINDOW_SPEF=$(WINDOW_SIGNOFF_DIR)/parasitics/$(1).spef \
+	  WINDOW_LIB_FILES="$(strip $(call class_libs,$(1)) $(call window_view,$(1)))" \
+	  WINDOW_SDC_FILES="$(strip $(GRADE_SDC) constraints/sdfec_func.sdc)" \
+	  WINDOW_REPORT=$(BUILD_DIR)/sdfec/reports/reset_window_$(1)_$(2).txt \
+	  $(CHECK_EXE) -exit -no_splash -threads 4 scripts/reset_window.tcl > $(BUILD_DIR)/sdfec/reports/reset_window_$(1)_$(2).log 2>&1 \
+	  || { grep FAIL $(BUILD_DIR)/sdfec/reports/reset_window_$(1)_$(2).log; exit 1; }
+	@grep '^Window:' $(BUILD_DIR)/sdfec/reports/reset_window_$(1)_$(2).log
+
+endef
+
+.PHONY: reset-window
+reset-window:
+	@mkdir -p $(BUILD_DIR)/sdfec/reports
+	$(foreach corner,SS TT FF,$(call reset_window,$(corner),a,rst_core_n:clk_core rst_pm_n:clk_pm)$(call reset_window,$(corner),b,rst_core_n:clk_pm))
+
 # The README's picture of the routed top, about 650 pixels wide, and the
 # grade's in the runs record
 DOC_PICTURE ?= $(CURDIR)/doc/sdfec_layout.png

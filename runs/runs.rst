@@ -891,3 +891,14 @@ stage.
      - --
      - --
      - r17_release_1_3_rebuild.rst
+   * - R18
+     - sdfec
+     - aa8fd42
+     - release 1.3 frozen product built again, sign-off timing only; reset release windows
+     - 0 (+129.9)
+     - 0
+     - +6.6
+     - --
+     - --
+     - --
+     - r18_reset_window.rst
