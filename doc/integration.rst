@@ -84,21 +84,21 @@ databases (section 8), and the ECO keeps them.
 
 The following table gives the clocks.
 
-============  ==========  ==========  ==============================================
-Clock         Functional  Shift       Relation
-============  ==========  ==========  ==============================================
-``clk_core``  1.0 GHz     100 MHz     decoder clock of the data ports
-``clk_pm``    250 MHz     100 MHz     asynchronous to ``clk_core``
-============  ==========  ==========  ==============================================
+============  ==================  ==========  ==============================================
+Clock         Functional          Shift       Relation
+============  ==================  ==========  ==============================================
+``clk_core``  1.0 GHz             100 MHz     decoder clock of the data ports
+``clk_pm``    250 MHz or lower    100 MHz     asynchronous to ``clk_core``
+============  ==================  ==========  ==============================================
 
-``clk_pm`` needs no phase or frequency relation to ``clk_core``, since every
-crossing between them is synchronized inside the block. The block's clock
-trees start at its clock pins, and its Liberty views carry the insertion
-delay. The port budgets of section 5 count from the mean clock arrival at the
-block's registers, so the chip's clock to the equalizer and to the outer RS
-decoder must be balanced against that arrival. The following table gives the
-mean arrivals of the release run, at the block's own registers and inside a
-partition from its clock pin.
+``clk_pm`` needs no phase relation to ``clk_core`` and may run at any
+frequency up to 250 MHz, since every crossing between them is synchronized
+inside the block. The block's clock trees start at its clock pins, and its
+Liberty views carry the insertion delay. The port budgets of section 5 count
+from the mean clock arrival at the block's registers, so the chip's clock to
+the equalizer and to the outer RS decoder must be balanced against that
+arrival. The following table gives the mean arrivals of the release run, at
+the block's own registers and inside a partition from its clock pin.
 
 =====================================  ==========  ==========  ==========
 Mean ``clk_core`` arrival              SS          TT          FF
@@ -149,24 +149,27 @@ first request taken after ``rst_pm_n`` rises   the third rising ``clk_pm`` edge 
 shortest core reset seen by the clk_pm side    any pulse, 1 ns included
 =============================================  ===============================================
 
-Each clock must run for its own reset to be released. No port accepts a
-transfer while the logic behind it is in reset. During scan shift the reset
-pins are held high.
+Each clock must run for its own reset to be released. Either clock may be
+stopped while its own reset is held low. With ``clk_pm`` stopped, decoding and
+counting go on, and with ``clk_core`` stopped, ``pm_ready`` stays 0. No port
+accepts a transfer while the logic behind it is in reset. During scan shift
+the reset pins are held high.
 
 4.3 Readout
 -----------
 
 The performance monitor reads the corrected-bit and failure counters on
-``clk_pm``. A request is taken at a rising ``clk_pm`` edge with ``pm_req``
-and ``pm_ready`` both 1. The block then sends six 16-bit words on
-consecutive cycles on ``pm_data``, with ``pm_valid`` high and ``pm_last`` on
-the sixth: the corrected-bit count and then the failure count, each 48 bits,
-least significant word first. The first word comes at most 12 ``clk_pm``
-cycles after the request, and ``pm_ready`` rises again at most 8 cycles
-after ``pm_last``. A request while ``pm_ready`` is 0 is ignored. A readout
-that a reset drops is sent again in full by the next request, so no count is
-lost. Section 4.2 of the interface document gives the transfer in full, and
-section 5 what each reset does to it.
+``clk_pm``. A request is taken at a rising ``clk_pm`` edge with ``pm_req`` and
+``pm_ready`` both 1. The block then sends six 16-bit words on consecutive
+cycles on ``pm_data``, with ``pm_valid`` high and ``pm_last`` on the sixth:
+the corrected-bit count and then the failure count, each 48 bits, least
+significant word first. The first word comes at most 12 ``clk_pm`` cycles
+after the request, and ``pm_ready`` rises again at most 8 cycles after
+``pm_last``. A request while ``pm_ready`` is 0 is ignored. A readout that a
+``clk_pm`` reset drops is sent again in full by the next request, so no count
+is lost. A core reset clears both counters and drops the unread snapshot.
+Section 4.2 of the interface document gives the transfer in full, and section
+5 what each reset does to it.
 
 5. Port timing
 ==============

@@ -35,7 +35,7 @@ south edge.
 Port          Dir    Width  Clock     Description
 ============  =====  =====  ========  =============================================================
 clk_core      in     1      --        decoder clock, 1.0 GHz
-clk_pm        in     1      --        readout clock, 250 MHz, asynchronous to clk_core
+clk_pm        in     1      --        readout clock, up to 250 MHz, asynchronous to clk_core
 rst_core_n    in     1      async     clk_core domain reset, active low
 rst_pm_n      in     1      async     clk_pm domain reset, active low
 scan_en       in     1      --        scan shift enable; 0 in functional mode
@@ -179,10 +179,12 @@ cycle in which it is copied.
 
 A request is taken at a rising edge of ``clk_pm`` at which ``pm_req`` and
 ``pm_ready`` are both 1. ``pm_ready`` then falls. The request crosses into
-``clk_core``, which copies both counters to the snapshot register as in 4.1
-and answers. The clk_pm side then streams six words on consecutive cycles,
-with ``pm_valid`` high and ``pm_last`` on the sixth. The following table gives
-the order.
+``clk_core``, which copies both counters to the snapshot register as in 4.1,
+in one ``clk_core`` cycle after the ``clk_pm`` edge that takes the request and
+before the first word, and answers. Which cycle of that interval makes the
+copy is not fixed. The clk_pm side then streams six words on consecutive
+cycles, with ``pm_valid`` high and ``pm_last`` on the sixth. The following
+table gives the order.
 
 ======  ============================
 Word    Content
@@ -205,7 +207,8 @@ soon as the previous one has finished.
 The snapshot is marked unread in ``clk_core`` from the copy until the
 completion arrives. A request that finds the snapshot unread sends the same
 snapshot again and does not copy or restart the counters. So a readout that
-was dropped (section 5) loses no counts, and the next readout delivers them.
+a ``clk_pm`` reset dropped (section 5.2) loses no counts, and the next
+readout delivers them.
 
 5. Resets
 =========
@@ -246,7 +249,8 @@ rise. The following happens.
   rise of ``rst_pm_n`` is ignored.
 * The core side sees the request withdrawn without a completion. It keeps the
   snapshot unread and the counters running, so the next readout returns the
-  same snapshot. No count is lost.
+  same snapshot. No count is lost. A request withdrawn before the core side
+  has seen it makes no copy, and the next readout copies the counters.
 * ``pm_ready`` rises again at most 12 ``clk_pm`` cycles after ``rst_pm_n``
   rises.
 * A clk_pm reset in the three ``clk_core`` cycles after the rising
@@ -260,9 +264,26 @@ rise. The following happens.
 5.3 Release timing
 ------------------
 
-The edge counts in 5.1 and 5.2 hold when the reset rises clear of the clock
-edge, by at least the synchronizer's setup and hold times. A release that
-lands within that window can take one clock cycle more.
+The edge counts in 5.1 and 5.2 hold when the reset rises outside the recovery
+and removal window of the first flip-flop of its synchronizer. The following
+table gives that window against a rising edge of the clock at the block's
+registers, at the mean clock arrival that the port budgets count from
+(integration notes, section 4.1). A release inside the window can take one
+clock cycle more. The figures are those of the slow corner, with the
+timer's derates, on release 1.3's layout (run R18). The windows of the
+typical and fast corners lie inside them.
+
+==========  ========  ================================================
+Reset       Clock     Release window around a rising edge
+==========  ========  ================================================
+rst_core_n  clk_core  from 62 ps before to 37 ps after
+rst_core_n  clk_pm    from 76 ps before to 16 ps after
+rst_pm_n    clk_pm    from 67 ps before to 16 ps before
+==========  ========  ================================================
+
+So a release within 80 ps of a rising edge of either clock can take one
+clock cycle more, and a release farther from every edge keeps the counts of
+5.1 and 5.2.
 
 5.4 Both resets
 ---------------
@@ -284,7 +305,8 @@ the ports.
 Port          Dir    Width  Description
 ============  =====  =====  ===================================================================
 clk_core      in     1      decoder clock
-rst_core_n    in     1      released core reset from the top, active low
+rst_core_n    in     1      core reset, active low, asserted asynchronously and released just
+                            after a rising clk_core edge
 cw_llr        in     256    half-word: positions 64h to 64h+63, position 64h+i at bits 4i+3:4i
 cw_valid      in     1      cw_llr holds a half-word
 cw_first      in     1      with cw_valid, the half-word is h = 0; else h = 1
@@ -306,6 +328,10 @@ half-word. ``cw_start`` and ``cw_mode`` are read with the first half-word.
 ``dec_valid`` is 1 exactly 17 cycles after the cycle of the first half-word.
 While ``dec_valid`` is 0, ``dec_start``, ``dec_fail`` and ``dec_flips`` are 0
 and ``dec_data`` holds its last value.
+
+While ``rst_core_n`` is low, every codeword in flight is discarded and
+``dec_valid``, ``dec_start``, ``dec_fail`` and ``dec_flips`` are 0. A first
+half-word can be taken at the first rising edge after the release.
 
 7. Dealing and merge
 ====================

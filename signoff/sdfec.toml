@@ -298,7 +298,7 @@ reason = "Snapshot acknowledge from clk_core into a two-stage synchronizer in cl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.snapshot*"]
-reason = "The snapshot is written in clk_core one cycle before ack rises and held until the completion returns, and clk_pm loads it only once the synchronized ack is high."
+reason = "The snapshot is written at the clk_core edge that raises ack and held until the completion returns. clk_pm loads it only at the edge after the synchronized ack is high, more than two clk_pm cycles later, and both paths are bounded to one clk_core period."
 
 # ======================================================================
 # Scan
