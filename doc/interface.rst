@@ -264,14 +264,14 @@ rise. The following happens.
 5.3 Release timing
 ------------------
 
-The edge counts in 5.1 and 5.2 hold when the reset rises outside the recovery
-and removal window of the first flip-flop of its synchronizer. The following
-table gives that window against a rising edge of the clock at the block's
+A release is taken at a rising edge of each clock that samples it. The
+following table gives, against a rising edge of the clock at the block's
 registers, at the mean clock arrival that the port budgets count from
-(integration notes, section 4.1). A release inside the window can take one
-clock cycle more. The figures are those of the slow corner, with the
-timer's derates, on release 1.3's layout (run R18). The windows of the
-typical and fast corners lie inside them.
+(integration notes, section 4.1), the window in which a release can be
+taken at that edge or at the next one. A release before the window is taken
+at that edge, and a release after it at the next edge. The figures are
+those of the slow corner, with the timer's derates, on release 1.3's layout
+(run R18). The windows of the typical and fast corners lie inside them.
 
 ==========  ========  ================================================
 Reset       Clock     Release window around a rising edge
@@ -281,9 +281,9 @@ rst_core_n  clk_pm    from 76 ps before to 16 ps after
 rst_pm_n    clk_pm    from 67 ps before to 16 ps before
 ==========  ========  ================================================
 
-So a release within 80 ps of a rising edge of either clock can take one
-clock cycle more, and a release farther from every edge keeps the counts of
-5.1 and 5.2.
+So the counts of 5.1 and 5.2 hold for a release more than 80 ps from every
+rising edge of either clock. A release within 80 ps of an edge can end the
+reset one cycle later, or, when it comes after the edge, one cycle sooner.
 
 5.4 Both resets
 ---------------

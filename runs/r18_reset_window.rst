@@ -12,9 +12,9 @@ Run R18: release window of the reset pins
 
 Section 5.3 of the interface document gives the counts of clock edges from
 the release of ``rst_core_n`` or ``rst_pm_n`` to the end of reset, and
-says that a release close to a clock edge can take one cycle more. This run
-measures how close, in picoseconds, for each reset pin against each clock
-that its synchronizers sample it with.
+says that a release close to a clock edge can be taken at that edge or at
+the next one. This run measures how close, in picoseconds, for each reset
+pin against each clock that its synchronizers sample it with.
 
 2. What ran
 ===========

@@ -19,8 +19,9 @@
 #   late   the earliest release after the edge that it takes only at the
 #          next edge (removal: fast reset, late clock)
 #
-# A release from early to late ps after a rising edge can take one clock
-# cycle more; outside that window the edge that takes it is fixed.
+# A release from early to late ps after a rising edge can be taken at that
+# edge or at the next one; outside that window the edge that takes it is
+# fixed.
 #
 # Every failure ends the session with a FAIL line and exit 1, so that a
 # missing input, a missing path or an untimed end never leaves a partial
